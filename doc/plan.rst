@@ -1,0 +1,544 @@
+Kloof-TL1 specification
+=======================
+
+Kloof-TL1 is the texture L1 cache of one shader multiprocessor. It takes a
+quad of four pixels per clock, each with a 2 x 2 bilinear footprint, finds
+the 16 texels in a 32 KB read-only cache, and returns them in request order
+as 512 bits to the texture filter. Misses go to the L2 crossbar as 64 B line
+requests. The load-return bus of the L1 data cache crosses the block in
+exactly two clocks. The block is built in ASAP7 for 1.06 GHz (clk_core,
+943 ps) and is placed by the GPU top as one flat hard macro.
+
+The organization follows the texture caches described in "Texture Caches"
+(Doggett, 2012), sections 3 and 4: tiled storage so that a bilinear
+footprint touches few lines, read-only lines, and a latency FIFO that lets
+hits return in order behind misses.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``clk_core``
+     - 0.943 ns (1.06 GHz)
+     - every port but the register port
+   * - ``clk_reg``
+     - 5.0 ns (200 MHz)
+     - the register port, asynchronous to ``clk_core``
+
+In scan shift mode both clocks run at 10 ns.
+
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
+asynchronously at the pin and is then synchronized in both directions: a
+reset synchronizer with asynchronous clear, followed by two plain flops,
+drives every synchronous reset and clock-gate enable of its domain. The
+domain therefore enters reset on the second rising clock edge after the pin
+falls, and leaves it on the fourth rising edge after the pin rises. The
+clock must run during reset. In this specification "in reset" means that
+internal reset, not the pin.
+
+Ports
+-----
+
+All ports are registered next to their pins: every input goes straight to
+a flop and every output comes straight from one. Port delays outside the
+block are 380 ps on the west edge, 420 ps on the east edge, 470 ps on the
+north edge, 380 ps at the pass-through exit and 40% of the ``clk_reg``
+period at the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 6 8 10 38
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - West
+     - ``tex_req_valid``, ``tex_req_ready``
+     - in, out
+     - 1, 1
+     - clk_core
+     - quad request handshake
+   * - West
+     - ``tex_req_u``, ``tex_req_v``
+     - in
+     - 60, 60
+     - clk_core
+     - texel coordinate of the top-left texel of pixel p's footprint, in
+       bits 15p+14:15p
+   * - West
+     - ``tex_req_desc``
+     - in
+     - 64
+     - clk_core
+     - texture descriptor (below)
+   * - East
+     - ``tex_rsp_valid``, ``tex_rsp_ready``
+     - out, in
+     - 1, 1
+     - clk_core
+     - texel return handshake
+   * - East
+     - ``tex_rsp_data``
+     - out
+     - 512
+     - clk_core
+     - 16 texels of 32 bits; texel 4p+k in bits 32(4p+k)+31:32(4p+k)
+   * - North
+     - ``l2_req_valid``, ``l2_req_ready``
+     - out, in
+     - 1, 1
+     - clk_core
+     - line request handshake
+   * - North
+     - ``l2_req_line``, ``l2_req_id``
+     - out
+     - 36, 4
+     - clk_core
+     - 64 B line address and miss identifier
+   * - North
+     - ``l2_fill_valid``, ``l2_fill_id``, ``l2_fill_beat``,
+       ``l2_fill_data``
+     - in
+     - 1, 4, 1, 256
+     - clk_core
+     - one fill beat
+   * - North
+     - ``l2_fill_credit``
+     - out
+     - 1
+     - clk_core
+     - one-cycle pulse for each fill-buffer slot freed
+   * - North
+     - ``ldret_in``
+     - in
+     - 288
+     - clk_core
+     - load-return bus entry
+   * - South
+     - ``ldret_out``
+     - out
+     - 288
+     - clk_core
+     - ``ldret_in`` delayed by exactly two clocks
+   * - South
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``
+     - in, out, in, in, in, out
+     - 1, 1, 1, 8, 32, 32
+     - clk_reg
+     - four-phase register port
+   * - South
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 17, 17
+     - both
+     - scan shift enable, test mode, 16 chains on clk_core and chain 16
+       on clk_reg
+   * - North
+     - ``clk_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     -
+     -
+   * - South
+     - ``clk_reg``, ``rst_reg_n``
+     - in
+     - 1, 1
+     -
+     -
+
+A handshake transfers on a rising edge where valid and ready are both high.
+Valid, once high, stays high with its payload unchanged until the transfer.
+
+Texture addressing
+------------------
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 35:0
+     - ``base``
+     - line address of texel (0, 0)
+   * - 49:36
+     - ``pitch``
+     - row pitch, in lines (linear) or in tiles (4 x 4 tiled)
+   * - 51:50
+     - ``layout``
+     - 0 linear, 1 4 x 4 tiled, 2 Morton; code 3 is taken as linear
+   * - 63:52
+     -
+     - reserved, ignored
+
+Texels are 32 bits and a line holds 16 of them (64 B). Line addresses wrap
+modulo 2^36.
+
+Footprint
+~~~~~~~~~
+
+Pixel p (0 to 3) names the top-left texel (u, v) of its footprint. Its four
+texels are corner k = 0 at (u, v), 1 at (u+1, v), 2 at (u, v+1) and 3 at
+(u+1, v+1), where u+1 and v+1 wrap modulo 2^15. Texel 4p+k of the quad is
+corner k of pixel p, and it is returned in lane 4p+k of ``tex_rsp_data``.
+
+Layouts
+~~~~~~~
+
+For a texel at (u, v), with ``/`` integer division and ``interleave(x, y)``
+the number whose bit 2i is x[i] and bit 2i+1 is y[i]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Line address
+     - Texel offset in the line
+   * - linear
+     - base + v * pitch + u / 16
+     - u mod 16
+   * - 4 x 4 tiled
+     - base + (v / 4) * pitch + u / 4
+     - 4 (v mod 4) + u mod 4
+   * - Morton
+     - base + interleave(u / 4, v / 4)
+     - interleave(u mod 4, v mod 4)
+
+Texel offset o lies in bits 32o+31:32o of the 512-bit line, so word w (0
+to 7, 64 bits) of a line holds offsets 2w and 2w+1.
+
+Set hash and tags
+~~~~~~~~~~~~~~~~~
+
+The cache has 64 sets of 8 ways. The set s of a line depends on its
+address L and its layout. F is the xor of the ten 3-bit fields of L[35:6].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - s[2:0]
+     - s[5:3]
+   * - linear, 4 x 4 tiled
+     - L[2:0]
+     - L[5:3] xor F xor {layout, 0}
+   * - Morton
+     - {L[4], L[2], L[0]}
+     - {L[5], L[3], L[1]} xor F xor {layout, 0}
+
+In the Morton layout the low set bits come from the horizontal tile index
+alone, so that a tile and the tile below it share a bank rotation.
+
+A way stores the tag L[35:6] and the layout, so lines of different layouts
+never match, even at one address. A line of one address can be held twice,
+once per layout.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The data store has 16 banks of 256 words of 64 bits. Word w of the line in
+set s, way a, is held in bank 8 s[0] + ((w + 2 s[2:1]) mod 8), at row
+{s[5:1], a}.
+
+A quad is conflict-free when no two of its texels need different words of
+one bank. Two lines whose addresses differ in bit 0 use different banks,
+and the eight words of one line use eight banks. A quad whose 16 texels lie
+within one 3 x 3 texel window is conflict-free in these cases:
+
+- 4 x 4 tiled, when pitch mod 8 is 0, 2 or an odd number;
+- Morton, when base mod 16 is 0;
+- linear, when pitch mod 4 is not 0.
+
+In the linear layout the first case means that a driver should pad the
+pitch of a texture that is a multiple of 4 lines wide, since three
+consecutive rows then fall in distinct bank rotations. A quad that is not
+conflict-free is read over further clocks, one for each further word that
+one bank must give.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - Q0
+     - address
+     - west input register and skid buffer
+   * - A1
+     - address
+     - row and column terms, first half of the row x pitch products
+   * - A2
+     - address
+     - line address and offset of each of the 16 texels, and each line's set
+   * - A3
+     - address
+     - merge equal lines and form lookup groups of up to LOOKUPS lines
+   * - T0
+     - tags
+     - one set-index register per tag copy; tag read
+   * - T1
+     - tags
+     - compare 8 ways per slot against tag and layout, with the valid flops
+   * - T2
+     - tags, miss
+     - hit or miss, PLRU, victim choice, miss table, tag row write
+   * - F0
+     - latency FIFO
+     - write a quad's entry
+   * - F1
+     - latency FIFO
+     - read the head entry
+   * - D0
+     - data store
+     - wait for the entry's fills, map texels to banks
+   * - D1
+     - data store
+     - bank read
+   * - X1
+     - crossbar
+     - half-word selection within each bank row
+   * - X2
+     - crossbar
+     - selection between the rows, into the east output buffer
+
+A quad accepted on rising edge n raises ``tex_rsp_valid`` after edge n+13
+when every line hits, the quad is conflict-free and spans at most LOOKUPS
+lines, and nothing ahead of it stalls. The bound is 16 clocks. A quad with
+more than LOOKUPS distinct lines takes one more clock in A3 for each
+further group, which counts as contention for the tag ports. With
+``tex_rsp_ready`` high, conflict-free hits of up to LOOKUPS lines are
+accepted and returned at one quad per clock.
+
+Lookup groups
+~~~~~~~~~~~~~
+
+A3 lists the distinct (line, layout) pairs of a quad in the order of their
+first texel (texel 0 first). Lines 0 to LOOKUPS-1 form the first group,
+the next LOOKUPS the second, and so on. A quad has one to 16 lines and so
+one to 16 / LOOKUPS groups.
+
+Tags and replacement
+--------------------
+
+Each of the LOOKUPS tag copies holds the same 64 rows of 256 bits: way a
+in bits 32a+31:32a, as the tag in bits 29:0 and the layout in bits 31:30.
+Valid bits (512), PLRU state (7 bits per set) and in-use bits (two per
+line) are flops, so invalidate clears them in one clock.
+
+A lookup hits when a valid way of its set holds its tag and layout.
+
+A miss allocates a way of the set. The victim is the lowest-numbered
+invalid way that is free, else the PLRU choice among the free ways. A way
+is free when neither in-use bit is set and no other lookup of the same
+group hit or allocated it. Tree PLRU over 8 ways is updated on every hit
+and allocation. A line is valid from its allocation, before its fill.
+
+When a group allocates, the whole row of each set it changes is written to
+all copies, from the row it read with the new ways put in. Groups behind it
+in T0 and T1 are stopped and look up again after the row writes, so no
+lookup uses a row being changed.
+
+When no way of a set is free, the group waits in T2. It is then in no
+epoch. If the quad already has groups that left T2, the texels gathered so
+far are written to the latency FIFO as a part of the quad (below), so that
+the quad does not hold its own epoch open.
+
+In-use epochs
+~~~~~~~~~~~~~
+
+A line must not be replaced while a queued quad still has to read it. There
+are two epochs, current and older, each with one in-use bit per line and a
+count of FIFO entries. A group that leaves T2 sets the current epoch's bit
+of every line that it hit or allocated. A FIFO entry is counted in the
+epoch that was current when its first group left T2, and that epoch is
+stored in the entry. An entry's count is released at its first bank read.
+When the older epoch's count is zero, its bits are cleared in one clock
+and the epochs swap. A line marked by a later group of an entry lies in the
+same epoch or a newer one, so it stays marked at least until the entry is
+read.
+
+Miss unit
+---------
+
+The miss table has 16 entries, each with line address, layout, set, way
+and the beats received. A lookup that misses first searches the table for
+a busy entry of the same line and layout, and shares it if found.
+Otherwise it takes a free entry and queues one L2 request. When the table
+is full, the group waits in T2.
+
+Requests leave one per clock, in allocation order, on ``l2_req_*`` with
+``l2_req_id`` the entry number. Each busy entry is requested exactly once.
+
+Fill and credits
+~~~~~~~~~~~~~~~~
+
+The block holds four fill beats. The L2 side of the port starts from four
+credits when ``rst_core_n`` releases it, and sends a beat only with a
+credit. The block pulses ``l2_fill_credit`` for one clock each time a beat
+leaves its buffer, whether it was written to the data store or dropped.
+No credit is sent at reset.
+
+Beat b of a line carries texels 8b to 8b+7, texel 8b+j in bits 32j+31:32j
+of ``l2_fill_data``. The two beats of a line come in either order, and
+beats of different lines interleave freely. Beats are written into the data
+store as they arrive, ahead of reads. When both beats are written the entry
+becomes idle.
+
+A beat whose identifier has no busy entry, or that repeats a beat already
+received, is dropped, returns its credit, and sets ``FILL_ERROR``. Beats
+that arrive while the core is in reset are dropped with no credit and no
+error, since the L2 side is reset alongside.
+
+Hits on lines in flight
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit on a line whose miss entry is busy, and a miss that shares or takes
+an entry, adds that entry to the wait mask of its FIFO entry. At the head
+of the FIFO the quad waits until every entry in its mask is idle. An entry
+reallocated meanwhile only delays the quad, since its fill always arrives.
+
+Latency FIFO
+------------
+
+The FIFO holds 64 entries in four 64 x 64 register files. An entry is one
+quad, or one part of a quad, and holds for each of the 16 texels its set,
+way and offset, the texel mask of the texels it carries, a last flag, the
+wait mask and its epoch. A quad that never waited for a free way is one
+entry with all texels and the last flag. Entries are read in order, so the
+parts of a quad are read one after another.
+
+Data store and crossbar
+-----------------------
+
+D0 waits until the head entry's wait mask is idle and the east buffer has
+room, then reads every texel that it carries. Where texels need different
+rows of one bank, the lowest-numbered texel's row is read first and the
+rest follow in later clocks. Fill writes take their four banks first, and a
+read that needs one of them waits a clock.
+
+The crossbar selects, for each of the 16 lanes, one 32-bit half of one of
+the 32 bank words: first one of 16 within each bank row (banks 0 to 7, and
+8 to 15), then between the two rows. The east output buffer gathers the
+parts and passes of a quad and presents it on ``tex_rsp_*`` when complete.
+
+Pass-through
+------------
+
+``ldret_out`` equals ``ldret_in`` of two ``clk_core`` edges earlier, in
+every cycle. The two flop stages have no reset, pass data during either
+reset, and run on the free-running clock.
+
+Registers
+---------
+
+The register port is four-phase: the requester raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable; the block raises
+``reg_ack``, with ``reg_rdata`` valid for a read; the requester lowers
+``reg_req``; the block lowers ``reg_ack``. ``reg_rdata`` is zero when
+``reg_ack`` is low. Addresses are byte addresses of 32-bit registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``CTRL``
+     - read, write
+     - 0x3
+     - 0 ``ENABLE`` (accept quads), 1 ``COUNT`` (counters run)
+   * - 0x04
+     - ``COMMAND``
+     - write
+     -
+     - 0 ``INVALIDATE``, 1 ``CLEAR_ERROR``, 2 ``CLEAR_COUNTERS``
+   * - 0x08
+     - ``STATUS``
+     - read
+     - 0x0
+     - 0 ``FILL_ERROR``, 1 ``BUSY`` (a quad or miss in flight)
+   * - 0x0C
+     - ``HIT_COUNT``
+     - read
+     - 0
+     - lookups that hit
+   * - 0x10
+     - ``MISS_COUNT``
+     - read
+     - 0
+     - lookups that missed
+
+Other addresses read as zero and ignore writes. ``CTRL`` lies in the
+clk_reg domain, and its bits reach the core as levels through two-flop
+synchronizers, sampled every clock. ``ENABLE`` low holds
+``tex_req_ready`` low, and quads already accepted complete. The counters
+count lookups, up to LOOKUPS per clock, wrap at 2^32, and are cleared by
+``CLEAR_COUNTERS`` and by a core reset.
+
+``COMMAND``, ``STATUS``, ``HIT_COUNT`` and ``MISS_COUNT`` need the core: the
+access crosses to clk_core by a four-phase handshake through two-flop
+synchronizers and is acknowledged when the core has answered. A read takes
+a snapshot of status and counters at that moment. ``INVALIDATE`` is
+acknowledged when the cache is empty (below). Accesses to ``CTRL`` and to
+unmapped addresses never wait for the core.
+
+Invalidate
+~~~~~~~~~~
+
+``INVALIDATE`` holds ``tex_req_ready`` low, waits until the pipeline, the
+FIFO, the east buffer and the miss table are empty, clears every valid and
+in-use flop in one clock, and then acknowledges. A quad that arrives after
+the acknowledgement misses.
+
+Resets of one domain
+--------------------
+
+``rst_core_n`` alone
+  Every quad, miss and fill in flight is dropped; the cache is empty and
+  the counters and ``FILL_ERROR`` are zero. While the core is in reset,
+  ``tex_req_ready``, ``tex_rsp_valid``, ``l2_req_valid`` and
+  ``l2_fill_credit`` are low. The integration must reset this instance's
+  side of the L2 port with the same pin, since its credits and outstanding
+  requests are lost. ``CTRL`` keeps its value and reaches the core within
+  three clocks of release. A register access that needs the core waits for
+  it and completes after the release. A quad offered in the first cycle
+  after release is accepted once ``ENABLE`` has been synchronized (by the
+  third clock).
+
+``rst_reg_n`` alone
+  ``CTRL`` returns to 0x3 and ``reg_ack`` stays low while the register side
+  is in reset. A register access in flight is dropped; the core side sees
+  its handshake request fall and returns to idle, finishing an invalidate
+  that had begun. Quads, misses and fills continue.
+
+Pass-through
+  Unaffected by either reset.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop with a synchronous reset, except the two flops
+of each reset synchronizer. Each pipeline stage has one clock gate whose
+enable is the stage's advance signal or the domain's reset, with
+``scan_en`` on its test pin, so that a reset reaches every register even
+while its stage is stalled. ``scan_mode`` high replaces each reset
+synchronizer's output by its pin. Chains 0 to 15 are on clk_core and chain
+16 on clk_reg, stitched by placement.
