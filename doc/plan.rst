@@ -9,10 +9,10 @@ requests. The load-return bus of the L1 data cache crosses the block in
 exactly two clocks. The block is built in ASAP7 for 1.06 GHz (clk_core,
 943 ps) and is placed by the GPU top as one flat hard macro.
 
-The organization follows the texture caches described in "Texture Caches"
-(Doggett, 2012), sections 3 and 4: tiled storage so that a bilinear
-footprint touches few lines, read-only lines, and a latency FIFO that lets
-hits return in order behind misses.
+The organization follows "Texture Caches" (Doggett, 2012): tiled storage,
+so that a bilinear footprint touches few lines (section IV, "Texture Map
+Memory"), and read-only lines behind a FIFO that lets hits return in order
+behind misses (section VI, "Texture Cache Architecture").
 
 Clocks and resets
 -----------------
@@ -35,11 +35,19 @@ In scan shift mode both clocks run at 10 ns.
 ``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
 asynchronously at the pin and is then synchronized in both directions: a
 reset synchronizer with asynchronous clear, followed by two plain flops,
-drives every synchronous reset and clock-gate enable of its domain. The
-domain therefore enters reset on the second rising clock edge after the pin
-falls, and leaves it on the fourth rising edge after the pin rises. The
-clock must run during reset. In this specification "in reset" means that
-internal reset, not the pin.
+drives every synchronous reset and clock-gate enable of its domain. Counting
+rising edges of the domain's clock from the pin's change:
+
+- the domain's flops take their reset values at the third edge after the pin
+  falls; transfers up to and including that edge are dropped with all other
+  work in flight;
+- from then on no port of the domain accepts a transfer, and ready, valid,
+  acknowledge and credit outputs are low;
+- the flops leave reset at the fifth edge after the pin rises, so the first
+  transfer can complete at the sixth.
+
+The clock must run during reset. In this specification "in reset" means
+this internal reset, not the pin.
 
 Ports
 -----
@@ -517,11 +525,11 @@ Resets of one domain
   ``tex_req_ready``, ``tex_rsp_valid``, ``l2_req_valid`` and
   ``l2_fill_credit`` are low. The integration must reset this instance's
   side of the L2 port with the same pin, since its credits and outstanding
-  requests are lost. ``CTRL`` keeps its value and reaches the core within
-  three clocks of release. A register access that needs the core waits for
-  it and completes after the release. A quad offered in the first cycle
-  after release is accepted once ``ENABLE`` has been synchronized (by the
-  third clock).
+  requests are lost. ``CTRL`` keeps its value: its synchronizers have no
+  reset and sample it in every clock, so the core uses it from its first
+  clock out of reset. A register access that needs the core waits for it
+  and completes after the release. A quad offered from the first cycle after
+  release is accepted at the sixth edge after the pin rises.
 
 ``rst_reg_n`` alone
   ``CTRL`` returns to 0x3 and ``reg_ack`` stays low while the register side

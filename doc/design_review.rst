@@ -1,0 +1,180 @@
+Kloof-TL1 design review
+=======================
+
+Before design work started, the plan was reviewed against the requirements
+by reviewers who had no part in it. They worked concrete cases through the
+plan and recomputed its budgets, and reported only faults they could show
+with a failing case. A second review of the corrected specification found
+five more cases (S1 to S5). Every fix below is in the specification. Any
+later change to the architecture gets the same review before it is built.
+
+Severity is serious when the case hangs the block, returns wrong data or
+misses a target, and minor when it costs a clock or leaves a check weaker
+than intended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A quad waits long for a fill and holds the older epoch. Eight later
+       quads hit all eight ways of one set, then a quad misses in that set.
+       It was already counted in the current epoch, so that epoch can never
+       drain, and the block stops with ``tex_req_ready`` low. An invalidate
+       then hangs too.
+     - serious
+     - A group is counted in an epoch, and marks its lines, only when it
+       leaves T2. A group waiting for a free way belongs to no epoch.
+     - protocol model (pipeline), test=epochs
+   * - R2
+     - A miss allocates way 3, and its lines were marked in use only in T1.
+       Three hits turn the PLRU back to way 3, and a second miss takes it
+       before the first fill. Two fills land in one way and the first quad
+       returns the second line.
+     - serious
+     - A group leaving T2 marks every way it allocated as well as every
+       line it hit.
+     - protocol model (pipeline), test=misses
+   * - R3
+     - The latency FIFO held one entry per lookup group. Linear quads that
+       start at u mod 16 = 15 span six lines and take two entries, so only
+       32 of them fit behind one miss, against the 64 required.
+     - serious
+     - One FIFO entry per quad, holding 16 texel locators, the wait mask
+       and the epoch.
+     - test=fifo_full
+   * - R4
+     - With LOOKUPS below 4 a conflict-free quad of four lines takes two
+       clocks, and throughput falls to about 500 quads per 1,000 clocks.
+     - serious
+     - No change. The requirements allow LOOKUPS from 2 to 4 as the sizing
+       parameter. A value below 4 is recorded as a listed miss beside the
+       first cell count.
+     - test=workload, first synthesis cell count
+   * - R5
+     - A tiled quad at u mod 4 = 3, v mod 4 = 3 needs word 7 of the upper
+       tile and words 1 and 3 of the tile below. When the lower tile's bank
+       rotation is two or three more, these words share banks.
+     - minor
+     - The set hash keeps the tile below at the same rotation or one more,
+       and gives three consecutive linear rows different rotations. The
+       specification lists the conflict-free footprints, and the reference
+       model checks them.
+     - test=workload, test=backpressure, model tests
+   * - R6
+     - A stage that holds a valid entry at power-up is stalled, so its
+       clock gate stays closed and its synchronous reset is never clocked
+       in. After release it waits for a fill that was never requested, or
+       presents a stale response.
+     - serious
+     - Every stage clock gate is enabled by the stage's advance or by the
+       domain's reset.
+     - test=core_reset, four-state reset simulation
+   * - R7
+     - The core alone is reset with fills outstanding. The L2 keeps its
+       credits and requests, a new miss reuses identifier 0, and the old
+       fill for identifier 0 lands in the new line.
+     - serious
+     - The same pin resets this instance's side of the L2 port. Beats
+       during reset are dropped, and beats for an idle identifier are
+       dropped and set ``FILL_ERROR``.
+     - test=core_reset, protocol model (messages)
+   * - R8
+     - An enable written to 0 was sent to the core once as a command. A
+       core reset restored it to 1 while ``CTRL`` still read 0.
+     - serious
+     - The ``CTRL`` bits reach the core as levels through synchronizers
+       sampled every clock, so the core has them again within three clocks
+       of its release.
+     - test=reg_reset
+   * - R9
+     - Each lookup group beyond the first adds a clock, so latency and FIFO
+       capacity for wide quads depended on LOOKUPS.
+     - serious
+     - Folded into R3 and R4. Extra groups count as contention for the tag
+       ports, and at LOOKUPS = 4 a 16-line quad still returns within 16
+       clocks.
+     - test=workload (latency), test=layouts
+   * - R10
+     - With ``scan_en`` set to 1 in the flow, the clock gates pass no edge
+       to the timer, so shift hold is never repaired.
+     - minor
+     - The flow leaves ``scan_en`` free, and sign-off holds it by case
+       analysis in each mode.
+     - sign-off slack, shift mode at FF
+   * - R11
+     - At about 110 mW the block reaches 1.8 W/mm2, and the top's own drop
+       adds to the block's.
+     - serious
+     - No change to the limit. The block is the project's only level, so
+       the 3% per rail is its own budget. The analysis is fed from M9
+       points spaced like the top's bumps, and the integration notes state
+       that the top's drop adds.
+     - sign-off ir check
+   * - R12
+     - A strip of 10.905 um is 40.39 rows and 227.18 M4 tracks. Rows and
+       tracks count from the south-west corner, so pins and macros kept at
+       their distance from the north-west corner fall off their tracks.
+     - serious
+     - The strip is the smallest multiple of 2.16 um that brings starting
+       utilization to 48% or more. West and east pins are on M4, and the
+       M8 straps are placed from the north edge.
+     - pin comparison on both revisions
+   * - R13
+     - Every SRAM input needs 50 ps of hold plus 8 ps of uncertainty at FF,
+       and a launching scan flop gives 33 to 41 ps. About 2,500 inputs need
+       buffers, more than the blocked pin channels hold.
+     - serious
+     - The SRAM clock pins run about 40 ps early against the registers, and
+       the pin channels keep room for buffers.
+     - placement runs (hold-buffer count at FF)
+   * - R14
+     - A first crossbar level beside each bank pair needs 4,096 wires east
+       plus 420 for fills and control, against about 4,000 tracks.
+     - serious
+     - The first level is one 16-to-1 selection per bank row along the
+       channel between the rows, with 2 x 512 registered outputs.
+     - first global route (congestion map)
+   * - S1
+     - A quad of more than four lines has counted its first group in the
+       epoch that must drain, and its later group waits in T2 for a free
+       way. The quad holds its own epoch open and the block hangs.
+     - serious
+     - The texels gathered so far are written to the FIFO as a part of the
+       quad, with a texel mask and a last flag, and the east buffer merges
+       the parts.
+     - test=epochs, protocol model (pipeline)
+   * - S2
+     - Miss entries held no layout, so a miss merged with a fill of the
+       same line in another layout and returned wrong texels.
+     - serious
+     - Miss entries store the layout and match on line and layout.
+     - test=alias
+   * - S3
+     - The epochs swap between two groups of one quad. The quad's count is
+       left stuck, or its later lines lose their protection.
+     - serious
+     - An entry is counted once, in the epoch current when its first group
+       leaves T2, and that epoch is stored in the entry.
+     - test=epochs, protocol model (pipeline)
+   * - S4
+     - The L2 side leaves reset after the block and misses the block's
+       initial credit pulses, so the fill port starts with fewer than four
+       credits.
+     - serious
+     - The L2 side's credit count resets to four, and the block pulses a
+       credit only when a beat leaves its buffer.
+     - test=core_reset
+   * - S5
+     - An asynchronously asserted reset drove synchronous-reset flops and
+       clock-gate enables through untimed paths.
+     - serious
+     - Assertion is synchronized too. Each domain has a reset synchronizer
+       and then two plain flops, and every synchronous reset and clock-gate
+       enable comes from the second.
+     - test=core_reset, test=reg_reset, sign-off timing of the reset paths
