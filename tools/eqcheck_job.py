@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Lay out an eqcheck job: the netlist without its scan outputs, the synthesis stages, the job file."""
+
+import argparse
+import os
+import re
+import shutil
+
+
+def strip_port(text, port):
+    """Drop an output port of the top from a flat netlist. Its drivers keep an unread wire."""
+    declared = re.search(r"^\s*output\s+(\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;\s*\n", text, flags=re.M)
+    if not declared:
+        raise SystemExit(f"eqcheck_job: no output {port} in the netlist")
+    width = (declared.group(1) or "").strip()
+    text = text[:declared.start()] + f"  wire {width} {port}_unread;\n" + text[declared.end():]
+    text = re.sub(r"\b" + re.escape(port) + r"\s*,\s*", "", text, count=1)
+    text = re.sub(r"^\s*assign\s+" + re.escape(port) + r"(\[\d+\])?\s*=[^;]*;\s*\n", "", text, flags=re.M)
+    text = re.sub(r"\b" + re.escape(port) + r"(?=\s*[\[)])", port + "_unread", text)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages")
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--hold", nargs="*", default=[])
+    parser.add_argument("--strip-port", action="append", default=[])
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--budget", type=int, default=1500)
+    parser.add_argument("--libs", nargs="+", required=True)
+    options = parser.parse_args()
+
+    inputs = os.path.join(options.dir, "in")
+    os.makedirs(inputs, exist_ok=True)
+    with open(options.netlist) as handle:
+        netlist = handle.read()
+    for port in options.strip_port:
+        netlist = strip_port(netlist, port)
+        if re.search(r"\b" + re.escape(port) + r"\b(?!_unread)", netlist):
+            raise SystemExit(f"eqcheck_job: {port} is still in the netlist")
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(netlist)
+    print(f"eqcheck_job: netlist without {' '.join(options.strip_port)} in {inputs}/net.v")
+
+    hints = []
+    if options.stages:
+        target = os.path.join(inputs, "stages")
+        shutil.rmtree(target, ignore_errors=True)
+        shutil.copytree(options.stages, target)
+        hints.append("in/stages")
+
+    constants = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in options.hold))
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: {options.top}",
+        f"verilog_design2_top: {options.top}",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in options.libs) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: [" + ", ".join(options.clocks) + "]",
+        "control_rule: off",
+        "constants: {" + constants + "}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+        f"threads: {options.threads}",
+        f"budget_wall_s: {options.budget}",
+    ]
+    if hints:
+        lines.append("hints: [" + ", ".join(f"'{hint}'" for hint in hints) + "]")
+    with open(os.path.join(options.dir, "job.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"eqcheck_job: job in {options.dir}/job.yaml")
+
+
+if __name__ == "__main__":
+    main()
