@@ -1,0 +1,40 @@
+#!/bin/bash
+# Kloof-TL1 continuous integration: front-end checks, the flow through placement, and its checks
+
+set -u
+rev=${REV:-base}
+build=build/$rev
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "ci: $name ..."
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "ci: $name passed ($((SECONDS - started)) s)"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+mkdir -p build/ci
+step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,mutants --out build/signoff-ci
+step synth make synth REV=$rev
+step floorplan make floorplan REV=$rev
+step pdn make pdn REV=$rev
+step place make place REV=$rev
+step signoff-early make signoff-early REV=$rev
+step equiv make equiv REV=$rev
+step check-floorplan make check-floorplan REV=$rev
+step check-floorplan-cases bash scripts/test_check_floorplan.sh "$build" "$rev"
+
+[ -n "$failures" ] && echo "ci: failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,92 @@
+# Kloof-TL1 sign-off configuration
+
+include = "signoff/kloof_tl1.limits.toml"
+name = "kloof_tl1-$rev"
+design = "design.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/synth/kloof_tl1.v"
+def = "build/$rev/final/kloof_tl1.def"
+gds = "build/$rev/final/kloof_tl1.gds"
+
+# Kit SRAMs; the kit ships no usable model for the tag and FIFO macros.
+# Ports without a budget in the specification: the flow's own timing of the scan pins,
+# the drivers of clocks and resets, and every port in scan shift.
+[[timing.port]]
+name = "scan_in[16]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[16]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.19]
+output_ns = [0.0, 0.19]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_case.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/shift_case.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan_mode takes the reset pins past the synchronizers to the reset flops, as the scan patterns need"
