@@ -374,7 +374,8 @@ are two epochs, current and older, each with one in-use bit per line and a
 count of FIFO entries. A group that leaves T2 sets the current epoch's bit
 of every line that it hit or allocated. A FIFO entry is counted in the
 epoch that was current when its first group left T2, and that epoch is
-stored in the entry. An entry's count is released at its first bank read.
+stored in the entry. An entry's count is released with its last bank read,
+since a conflicting entry reads the banks over several clocks.
 When the older epoch's count is zero, its bits are cleared in one clock
 and the epochs swap. A line marked by a later group of an entry lies in the
 same epoch or a newer one, so it stays marked at least until the entry is

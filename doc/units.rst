@@ -129,8 +129,8 @@ Miss unit and data store
 Epoch release
 -------------
 
-``rel_valid`` and ``rel_epoch`` from D0 to the tags, once for each FIFO
-entry at its first bank read.
+``rel_valid`` and ``rel_epoch`` from D1 to the tags, once for each FIFO
+entry, registered with its last bank read.
 
 Data store and crossbar
 -----------------------
