@@ -292,10 +292,11 @@ Pipeline and latency
      - row and column terms, first half of the row x pitch products
    * - A2
      - address
-     - line address and offset of each of the 16 texels, and each line's set
+     - line address and offset of each of the 16 texels
    * - A3
      - address
-     - merge equal lines and form lookup groups of up to LOOKUPS lines
+     - each line's set, merge equal lines, form lookup groups of up to
+       LOOKUPS lines
    * - T0
      - tags
      - one set-index register per tag copy; tag read
