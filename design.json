@@ -22,24 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kloof_tl1_tb",
-    "files": ["tb/kloof_tl1_tb.sv"],
+    "files": [
+      "tb/kloof_tl1_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=layouts",
+      "+test=misses",
+      "+test=epochs",
+      "+test=fifo_full",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=invalidate",
+      "+test=passthrough",
+      "+test=alias",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/kloof_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_quads_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Texture Caches (Doggett, 2012)"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_quads_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Texture Caches (Doggett, 2012)"
+    ]
+  }
 }
