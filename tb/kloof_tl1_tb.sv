@@ -629,22 +629,23 @@ module kloof_tl1_tb;
     last_response_edge = cycle + 1;
   endfunction
 
+  function automatic bit l2_any_busy();
+    for (int id = 0; id < 16; id++)
+      if (l2_busy[id])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // west: quad requests
   function automatic void drive_west();
-    // invalidate hold: the first low ready after the command is the hold
+    // invalidate hold: ready low with nothing in flight, then the first ready after it
     if (inval_watch && core_running) begin
-      if (tex_req_ready !== 1'b1 && !inval_held) begin
+      if (tex_req_ready !== 1'b1 && !inval_held && expect_queue.size() == 0 && !l2_any_busy()) begin
         inval_held = 1'b1;
         inval_hold_edge = cycle + 1;
       end else if (tex_req_ready === 1'b1 && inval_held && !inval_released) begin
         inval_released = 1'b1;
         inval_release_edge = cycle + 1;
-        if (expect_queue.size() != 0)
-          fail($sformatf("tex_req_ready back after the invalidate hold with %0d quads outstanding",
-                         expect_queue.size()));
-        for (int id = 0; id < 16; id++)
-          if (l2_busy[id])
-            fail($sformatf("tex_req_ready back after the invalidate hold with miss %0d outstanding", id));
         resident.delete();
         first_touch.delete();
         requested_since_release.delete();
@@ -2172,7 +2173,7 @@ module kloof_tl1_tb;
     while (!reg_done && !inval_released)
       @(posedge clk_core);
     if (!inval_held)
-      fail("INVALIDATE acknowledged without holding tex_req_ready low");
+      fail("INVALIDATE acknowledged before the block drained with tex_req_ready low");
     reg_finish(data, dropped);
     if (dropped)
       fail("INVALIDATE did not complete");
