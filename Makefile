@@ -15,7 +15,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAGE := python3 scripts/stage.py
 SIGNOFF := signoff run signoff/$(TOP).toml -D rev=$(REV)
 
-.PHONY: all synth floorplan pdn place signoff-early equiv check-floorplan ci image \
+
+.PHONY: all synth floorplan pdn place signoff-early equiv check-floorplan ci image model \
         cts route final views signoff clean-stage
 
 all: place
@@ -40,7 +41,7 @@ pdn: floorplan
 
 place: pdn
 	@$(STAGE) place $(BUILD)/place/stamp --log $(BUILD)/place/place.log \
-	  --inputs $(BUILD)/pdn/$(TOP).def flow/config.tcl flow/place.tcl $(CONSTRAINTS) \
+	  --inputs $(BUILD)/pdn/$(TOP).def flow/config.tcl flow/place.tcl $(CONSTRAINTS) $(PNR_HOOKS) \
 	  --outputs $(BUILD)/place/$(TOP).def --value $(REV) -- $(PNR_CMD) flow/place.tcl
 	@python3 scripts/check_place_log.py $(BUILD)/place
 
@@ -63,6 +64,10 @@ image: place
 
 ci:
 	bash scripts/ci.sh
+
+# Protocol models, outside CI
+model:
+	bash model/murphi/run.sh
 
 # Later stages of the flow
 cts route final views signoff:

@@ -422,6 +422,27 @@ an entry, adds that entry to the wait mask of its FIFO entry. At the head
 of the FIFO the quad waits until every entry in its mask is idle. An entry
 reallocated meanwhile only delays the quad, since its fill always arrives.
 
+Ordering rules
+~~~~~~~~~~~~~~
+
+These rules settle the cases where pipeline events meet. The protocol
+models (``make model``, described in the protocol model notes) check them.
+
+- A miss that matches a busy miss entry of the same line and layout shares
+  that entry and its set and way, and allocates no way.
+- A part is written only when a later group of its quad waits for a free
+  way. A group waiting for a free miss entry keeps its quad's entry counted,
+  since every busy entry is freed by its fill.
+- A group that completes a FIFO entry leaves T2 only when F0 can take the
+  entry; other groups leave T2 without a FIFO place.
+- On a clock in which the epochs swap, the marks and counts made in that
+  clock go to the epoch that becomes the older one. The swap is decided from
+  the count before that clock.
+- After a row write, the group that was in T1 enters T0 again one clock
+  before the group that was in T0. T0 and T1 hold while T2 waits.
+- An ``INVALIDATE`` pending when the core is reset completes after the
+  release.
+
 Latency FIFO
 ------------
 
@@ -527,7 +548,10 @@ Resets of one domain
   ``tex_req_ready``, ``tex_rsp_valid``, ``l2_req_valid`` and
   ``l2_fill_credit`` are low. The integration must reset this instance's
   side of the L2 port with the same pin, since its credits and outstanding
-  requests are lost. ``CTRL`` keeps its value: its synchronizers have no
+  requests are lost. The pin must stay low until both sides are in reset
+  and every credit pulse in flight has arrived, and the L2 side holds
+  ``l2_req_ready`` low while it is in reset. Either side may then leave
+  reset first. ``CTRL`` keeps its value: its synchronizers have no
   reset and sample it in every clock, so the core uses it from its first
   clock out of reset. A register access that needs the core waits for it
   and completes after the release. A quad offered from the first cycle after
