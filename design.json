@@ -10,10 +10,17 @@
     "rtl/kloof_rf_fifo.sv",
     "rtl/kloof_reset.sv",
     "rtl/kloof_addr.sv",
+    "rtl/kloof_plru.sv",
+    "rtl/kloof_tags_epoch.sv",
     "rtl/kloof_tags.sv",
+    "rtl/kloof_miss_fill.sv",
+    "rtl/kloof_miss_req.sv",
     "rtl/kloof_miss.sv",
     "rtl/kloof_lfifo.sv",
+    "rtl/kloof_dstore_plan.sv",
+    "rtl/kloof_dstore_pass.sv",
     "rtl/kloof_dstore.sv",
+    "rtl/kloof_xbar_obuf.sv",
     "rtl/kloof_xbar.sv",
     "rtl/kloof_ldret.sv",
     "rtl/kloof_regs.sv",

@@ -38,7 +38,6 @@ package kloof_pkg;
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_HIT_COUNT = 8'h0C;
   localparam logic [7:0] REG_MISS_COUNT = 8'h10;
-  localparam logic [7:0] REG_ID = 8'h14;
 
   // latency FIFO entry: one quad, or one part of a quad
   localparam int LOC_W = SET_W + WAY_W + OFFSET_W;
@@ -58,5 +57,102 @@ package kloof_pkg;
   } fifo_entry_t;
 
   localparam int FIFO_ENTRY_W = $bits(fifo_entry_t);
+
+  // set of a line, from its address and layout
+  function automatic logic [SET_W-1:0] line_set(
+    input logic [LINE_W-1:0] line,
+    input logic [1:0]        layout
+  );
+    logic [2:0] fold;
+    logic [2:0] high;
+    logic [2:0] low;
+    fold = {layout, 1'b0};
+    for (int field = 0; field < 10; field++) begin
+      fold = fold ^ line[6 + 3 * field +: 3];
+    end
+    if (layout == LAYOUT_MORTON) begin
+      high = {line[5], line[3], line[1]};
+      low = {line[4], line[2], line[0]};
+    end else begin
+      high = line[5:3];
+      low = line[2:0];
+    end
+    return {high ^ fold, low};
+  endfunction
+
+  // data store and east output buffer
+  localparam int OUT_SLOTS_DEFAULT = 5;
+  localparam int BANK_W = 64;
+  localparam int BANK_ADDR_W = 8;
+  localparam int HALF_W = 32;
+  localparam int TEXEL_PAIRS = TEXELS * (TEXELS - 1) / 2;
+
+  // bit of texel pair (later, earlier), later > earlier
+  function automatic int texel_pair(input int later, input int earlier);
+    return later * (later - 1) / 2 + earlier;
+  endfunction
+
+  // tree PLRU over eight ways: node 0 is the root, nodes 1 and 2 the halves,
+  // nodes 3 to 6 the pairs, and a node bit of 1 points at its upper side
+  localparam int PLRU_W = WAYS - 1;
+
+  function automatic logic [PLRU_W-1:0] plru_touch(
+    input logic [PLRU_W-1:0] state,
+    input logic [WAY_W-1:0]  way
+  );
+    logic [PLRU_W-1:0] next;
+    next = state;
+    next[0] = ~way[2];
+    next[1 + 32'(way[2])] = ~way[1];
+    next[3 + 32'(way[2:1])] = ~way[0];
+    return next;
+  endfunction
+
+  // follow the tree, turning away from a side with no free way
+  function automatic logic [WAY_W-1:0] plru_victim(
+    input logic [PLRU_W-1:0] state,
+    input logic [WAYS-1:0]   free
+  );
+    logic       half;
+    logic       pair;
+    logic       way;
+    logic [3:0] half_free;
+    logic [1:0] pair_free;
+    half = state[0];
+    if (half ? ~|free[7:4] : ~|free[3:0]) begin
+      half = ~half;
+    end
+    half_free = half ? free[7:4] : free[3:0];
+    pair = state[1 + 32'(half)];
+    if (pair ? ~|half_free[3:2] : ~|half_free[1:0]) begin
+      pair = ~pair;
+    end
+    pair_free = pair ? half_free[3:2] : half_free[1:0];
+    way = state[3 + 32'({half, pair})];
+    if (way ? ~pair_free[1] : ~pair_free[0]) begin
+      way = ~way;
+    end
+    return {half, pair, way};
+  endfunction
+
+  // register accesses answered by the core
+  localparam int CTRL_W = 2;
+  localparam int COMMAND_W = 3;
+  localparam int LOOKUP_COUNT_W = 3;
+  localparam int CMD_INVALIDATE = 0;
+  localparam int CMD_CLEAR_ERROR = 1;
+  localparam int CMD_CLEAR_COUNTERS = 2;
+
+  typedef enum logic [1:0] {
+    CORE_COMMAND,
+    CORE_STATUS,
+    CORE_HIT_COUNT,
+    CORE_MISS_COUNT
+  } core_access_t;
+
+  typedef struct packed {
+    core_access_t           access;
+    logic [COMMAND_W-1:0]   command;
+  } core_op_t;
 
 endpackage
