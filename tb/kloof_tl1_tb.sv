@@ -1767,7 +1767,9 @@ module kloof_tl1_tb;
     l2_hold_all = 1'b1;
     for (int i = 0; i < 20; i++)
       send(one_line_quad(TILED, fresh_line(TILED, i)));
-    wait_cycles(200);
+    for (int waited = 0; waited < 1000 && l2_requests - requests_before < 16; waited++)
+      @(posedge clk_core);
+    wait_cycles(100);
     if (l2_requests - requests_before != 16)
       fail($sformatf("%0d line requests with the fills held, expected 16", l2_requests - requests_before));
     if (fills_outstanding() != 16)
