@@ -5,7 +5,7 @@ Before design work started, the plan was reviewed against the requirements
 by reviewers who had no part in it. They worked concrete cases through the
 plan and recomputed its budgets, and reported only faults they could show
 with a failing case. A second review of the corrected specification found
-five more cases (S1 to S5). Every fix below is in the specification. Any
+five more cases (S1 to S5), and the units' design found one more (S6). Every fix below is in the specification. Any
 later change to the architecture gets the same review before it is built.
 
 Severity is serious when the case hangs the block, returns wrong data or
@@ -178,3 +178,11 @@ than intended.
        and then two plain flops, and every synchronous reset and clock-gate
        enable comes from the second.
      - test=core_reset, test=reg_reset, sign-off timing of the reset paths
+   * - S6
+     - A FIFO entry whose texels conflict in one bank is read over several
+       clocks. Its epoch count was released at its first bank read, so the
+       older epoch could clear, and a miss could refill a way that a later
+       read of the same entry still needed.
+     - serious
+     - The count is released with the entry's last bank read.
+     - data store unit test (release on the last pass), test=backpressure
