@@ -30,8 +30,12 @@ set_reset_inputs {rst_core_n rst_reg_n}
 # Keep units apart for counting; optimise across them
 set_keep_hierarchy -all -across
 
-# Read the design
-read_rtl -top $top $::env(KLOOF_RTL)
+# Read the design, with any top parameter overrides
+set overrides {}
+foreach setting [expr {[info exists ::env(KLOOF_PARAMS)] ? $::env(KLOOF_PARAMS) : ""}] {
+  lappend overrides -parameter $setting
+}
+read_rtl -top $top {*}$overrides $::env(KLOOF_RTL)
 
 # Read constraints
 read_sdc -read_dir [file dirname $::env(KLOOF_SDC_HELPER)] $::env(KLOOF_SDC)

@@ -27,14 +27,15 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # a scan twin, no inferred scan flops, clock gates or latches, and the platform's congestion bars
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL* DFF*_R DFF*_SL
 SYNTH_EFFORT ?= medium
-SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)
+SYNTH_PARAMS ?=
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS) $(SYNTH_PARAMS)
 
 # make synth: gatesyn with tools/synth.tcl in the stage's folder
 SYNTH_CMD = cd $(SYNTH_DIR) && rm -rf stages && \
   KLOOF_TOP=$(TOP) KLOOF_NETLIST=$(SYNTH_DIR)/$(TOP).v KLOOF_REPORTS=$(SYNTH_DIR)/reports \
   KLOOF_STAGES=$(SYNTH_DIR)/stages KLOOF_THREADS=$(THREADS) KLOOF_LIBS="$(SLOW_LIBS)" KLOOF_LEFS="$(LEFS)" \
   KLOOF_DONT_USE="$(SYNTH_DONT_USE)" KLOOF_RTL="$(abspath $(RTL_FILES))" KLOOF_SDC=$(ROOT)/$(FLOW_SDC) \
-  KLOOF_SDC_HELPER=/opt/signoff/sdc.tcl KLOOF_EFFORT=$(SYNTH_EFFORT) \
+  KLOOF_SDC_HELPER=/opt/signoff/sdc.tcl KLOOF_EFFORT=$(SYNTH_EFFORT) KLOOF_PARAMS="$(SYNTH_PARAMS)" \
   $(GATESYN) $(ROOT)/tools/synth.tcl
 
 # Unit counts from the flat netlist's path names
@@ -42,7 +43,8 @@ SYNTH_COUNT_CMD = $(GATESYN) counts --lib "$(SLOW_LIBS)" --macro-lib "$(foreach 
   --top $(TOP) -o $(SYNTH_DIR)/reports/cells.txt $(SYNTH_DIR)/$(TOP).v
 
 # make floorplan, pdn, place: one laypnr session a stage
-PNR_CMD = BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) $(LAYPNR) -exit
+PNR_HOOKS := $(wildcard tools/hooks/*.tcl)
+PNR_CMD = BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) FLOW_HOOKS=$(ROOT)/tools/hooks $(LAYPNR) -exit
 
 # make eqcheck: the reference without scan outputs, then eqcheck in the real folder (it refuses links)
 EQ_DIR = $(realpath $(BUILD))/eqcheck
