@@ -10,7 +10,7 @@ include tools/tools.mk
 
 # Sources and settings that the stages read
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAGE := python3 scripts/stage.py
 SIGNOFF := signoff run signoff/$(TOP).toml -D rev=$(REV)
@@ -58,9 +58,11 @@ check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def \
 	  --outline $(BUILD)/floorplan/outline.txt --rev $(REV)
 
+# Draw at a scale that still shows standard cells, then shrink the picture for the documents
 image: place
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_PNG=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_PNG=$(BUILD)/place/layout.png \
 	  BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) openroad -exit flow/image.tcl
+	convert $(BUILD)/place/layout.png -resize 1000x -colors 16 PNG8:doc/layout.png
 
 ci:
 	bash scripts/ci.sh

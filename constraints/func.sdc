@@ -51,8 +51,7 @@ set_input_delay {*}$reg -min 0 $reg_in
 set_output_delay {*}$reg -max 2000 $reg_out
 set_output_delay {*}$reg -min 0 $reg_out
 
-# Scan pins at 20% of clk_core, so that scan_en gets a tree that settles within a core clock;
-# paths from scan_en and scan_mode into clk_reg registers fall under the crossing bound.
+# Scan pins at 20% of clk_core, so that scan_en gets a tree that settles within a core clock.
 # They are not held by case analysis here: the tool would then see no clock edge through the
 # clock gates, whose test pin scan_en drives, and leave their registers untimed.
 set_input_delay {*}$core -max 190 [get_ports {scan_en scan_mode}]

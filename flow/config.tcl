@@ -29,7 +29,7 @@ proc corner_libs {corner} {
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
 
-set sdc $::env(ROOT)/constraints/func.sdc
+set sdc $::env(ROOT)/constraints/flow.sdc
 
 # Cells the flow never adds
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL*}
@@ -99,13 +99,20 @@ proc read_kit {} {
   foreach lib $slow_libs { read_liberty $lib }
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {constraints 1}} {
   global build design sdc platform dont_use
   read_kit
   read_db $build/$stage/$design.odb
-  read_sdc $sdc
+  if {$constraints} { read_sdc $sdc }
   source $platform/setRC.tcl
   set_dont_use $dont_use
+}
+
+# Run the tool layer's settings for a step, where it has any
+proc run_hook {step} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set hook [file join $::env(FLOW_HOOKS) $step.tcl]
+  if {[file exists $hook]} { uplevel #0 [list source $hook] }
 }
 
 # Synchronizer first stages, which no chain may end on

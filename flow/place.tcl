@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_stage pdn
+# Read the constraints only after the scan swap, because exceptions that name registers would
+# otherwise keep pointing at the flops that the swap removes.
+read_stage pdn 0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -67,6 +69,7 @@ foreach inst [lmap inst [$block getInsts] { set inst }] {
 }
 puts "place: $swapped flops swapped for scan flops"
 global_connect
+read_sdc $sdc
 
 # Place globally for the chains
 global_placement -density $place_density
@@ -158,6 +161,12 @@ repair_design
 global_connect
 detailed_placement
 
+# Repair setup on the placed netlist
+run_hook repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+
 # Report timing at the slow corner
 estimate_parasitics -placement
 file mkdir $build/place
@@ -165,7 +174,7 @@ report_worst_slack -max -digits 1 > $build/place/timing.txt
 report_worst_slack -min -digits 1 >> $build/place/timing.txt
 report_tns -digits 1 >> $build/place/timing.txt
 report_checks -path_delay max -group_path_count 20 -format end >> $build/place/timing.txt
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/place/paths.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $build/place/paths.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $build/place/check_setup.txt
 report_design_area > $build/place/area.txt
 check_placement -verbose -report_file_name $build/place/check_placement.txt

@@ -1,1 +1,10 @@
 run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,area um2,note
+001-L4,2026-12-20,12b2590+work tree,synth,-287.5,-56618.6,,,,89096,30660.0,first synthesis at LOOKUPS=4; layout estimate misses by 46 ps on the reset pin
+001-L3,2026-12-20,12b2590+work tree,synth,-289.2,-56451.0,,,,81546,28269.3,LOOKUPS=3 by parameter override; same RTL as 001-L4
+001-L2,2026-12-20,12b2590+work tree,synth,-121.4,-23366.4,,,,77833,26149.9,LOOKUPS=2 by parameter override; same RTL as 001-L4
+002,2026-12-20,5291605+work tree,place,-59.1,-3140.5,7.8,0.0998,,,33351,first placement of the full RTL; no setup repair; misses -47 ps target in u_addr a1 to a2
+003,2026-12-20,5291605+work tree,place,24.5,0.0,18.5,,,,33384,setup repair with raised area price on the database of 002
+004,2026-12-20,12b2590+work tree,place,34.0,0.0,18.5,,,110243,33375,setup repair in the stage; later tag and miss RTL
+005,2026-12-20,12b2590+work tree,place,1.5,0.0,18.6,0.0988,,110610,33400,netlist of 001-L4; FF hold -8.5 ps on FIFO wdata_in with ideal clocks
+006,2026-12-20,12b2590+work tree,place,-149.5,-5470.8,17.3,0.0984,,,33323,make ci from a clean build; named crossing bounds lost in the scan swap
+007,2026-12-20,4f6d923+work tree,place,31.8,0.0,18.5,0.0992,,106462,33151,constraints read after the scan swap; scan-control bound in flow.sdc

@@ -90,3 +90,32 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "scan_mode takes the reset pins past the synchronizers to the reset flops, as the scan patterns need"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl*", "u_regs.core_req*"]
+to = ["u_regs_core.u_enable_sync.meta*", "u_regs_core.u_count_sync.meta*", "u_regs_core.u_req_sync.meta*"]
+reason = "CTRL bits and the access request are levels from clk_reg into two-flop synchronizers on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_core.core_ack*"]
+to = ["u_regs.u_ack_sync.meta*"]
+reason = "the access acknowledge is a level from clk_core into a two-flop synchronizer on clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_op*"]
+to = ["u_regs_core.op*"]
+reason = "core_op is loaded with the rising request and held until the acknowledge returns; op is taken last as the synchronized request leaves idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core.core_rdata*"]
+to = ["u_regs.reg_rdata*"]
+reason = "core_rdata is loaded with the rising acknowledge and held until the next access; reg_rdata takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "scan_mode"]
+reason = "scan controls are set before a test starts and held by case analysis in every mode"
