@@ -175,6 +175,28 @@ times at +249 ps under its one-cycle bound (run 005), so the placed timing in
 repair varies by more than 150 ps between runs of similar netlists, so it
 does not rank the three lookup counts.
 
+Choice of LOOKUPS
+-----------------
+
+LOOKUPS stays at 4. None of the three counts comes near the planned 50,000
+cells: LOOKUPS=2, the nearest, is still 56% above it, and lowering the
+count from 4 to 2 saves 11,263 cells (13%). The requirements accept any
+value from 2 to 4 and give 50,000 as an estimate, while their throughput
+target (one quad per clock for conflict-free hits whose footprint spans up
+to four lines) and the limit ``bench_hit_quads_per_kcycle`` of at least
+1,000 both need four lookups a clock; at 2, a three- or four-line quad
+takes two clocks. The requirements also count 24 SRAM macros, which
+LOOKUPS=2 would cut to 22. So the count is recorded against the estimate
+rather than met by cutting throughput.
+
+Where the cells go (LOOKUPS=4): the tag unit (30,798) holds 5,252 flops
+for the kept tag rows, the group queue, 1,024 in-use bits and the PLRU and
+valid state, with their 64-way decode; the address unit (20,883) is mostly
+its 32 line adders, 120 line comparators and slot multiplexers; the
+crossbar (17,853) has 3,633 flops and its 1,024-to-512 selection; the miss
+unit (8,108) holds the four-beat fill buffer. The workload run of the
+testbench measures ``hit_quads_per_kcycle`` 1000 at LOOKUPS=4.
+
 Not checked
 -----------
 
