@@ -1,0 +1,51 @@
+#!/bin/bash
+# Kloof-TL1 project checks of the latest layout of one revision
+
+set -u
+build=$1
+rev=${2:-base}
+work=build/checks/$rev
+top=kloof_tl1
+mkdir -p "$work"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "project_checks: $name ..."
+  "$@" 2>&1 | tee "$work/$name.log" | grep --line-buffered -E "^(scan_shift|reset_check|check_vt|check_utilization|clock_report|  kloof)"
+  local status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    echo "project_checks: $name FAILED, see $work/$name.log"
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+# Find the latest layout and netlist
+layout=""
+for stage in final route cts place; do
+  if [ -f "$build/$stage/$top.def" ]; then
+    layout=$build/$stage/$top.def
+    break
+  fi
+done
+netlist=$build/place/$top.v
+[ -f "$build/final/$top.v" ] && netlist=$build/final/$top.v
+echo "project_checks: layout ${layout:-missing}, netlist $netlist"
+
+step scan_shift python3 scripts/scan_shift.py --netlist "$netlist" --chains "$build/place/scan_chains.txt" --work "$work/scan_shift"
+step reset_rtl python3 scripts/reset_check.py --work "$work/reset_rtl"
+step reset_netlist python3 scripts/reset_check.py --work "$work/reset_netlist" --netlist "$netlist"
+step check_vt python3 scripts/check_vt.py "${layout:-$build/place/$top.def}"
+step check_utilization openroad -python -exit scripts/check_utilization.py --def "${layout:-$build/place/$top.def}" \
+  --synth "$build/synth/$top.v" --rev "$rev"
+step clock_report env $PNR_CMD scripts/clock_report.tcl
+
+[ -n "$failures" ] && echo "project_checks: failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,57 @@
+#!/bin/bash
+# Check that each project check fails on its bad input from tests/cases
+
+set -u
+build=$1
+rev=${2:-base}
+work=build/checks/$rev/faults
+top=kloof_tl1
+rm -rf "$work"
+mkdir -p "$work"
+passed=0
+failed=0
+
+# Run one check on a bad input and expect its FAIL line
+expect_fail() {
+  local name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "test_project_checks: $name passed the check, but must fail"
+    failed=$((failed + 1))
+  elif grep -q ": FAIL" "$work/$name.log"; then
+    echo "test_project_checks: $name fails as it must: $(grep ': FAIL' "$work/$name.log" | tail -n 1)"
+    passed=$((passed + 1))
+  else
+    echo "test_project_checks: $name stopped without its FAIL line, see $work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Make the bad inputs
+python3 tests/cases/scan_shift/cut_chain.py "$build/place/$top.v" "$work/cut_chain.v"
+mkdir -p "$work/no_valid_reset"
+cp -r rtl "$work/no_valid_reset/"
+sed -i -f tests/cases/reset_check/no_valid_reset.sed "$work/no_valid_reset/rtl/kloof_xbar_obuf.sv"
+sed -f tests/cases/check_vt/to_slvt.sed "$build/place/$top.def" > "$work/to_slvt.def"
+sed -f tests/cases/check_utilization/upsized.sed "$build/synth/$top.v" > "$work/upsized.v"
+for pair in "$build/place/$top.v cut_chain.v" "rtl/kloof_xbar_obuf.sv no_valid_reset/rtl/kloof_xbar_obuf.sv" \
+            "$build/place/$top.def to_slvt.def" "$build/synth/$top.v upsized.v"; do
+  set -- $pair
+  if cmp -s "$1" "$work/$2"; then
+    echo "test_project_checks: $2 is the same as $1"
+    failed=$((failed + 1))
+  fi
+done
+
+expect_fail cut_chain python3 scripts/scan_shift.py --netlist "$work/cut_chain.v" \
+  --chains "$build/place/scan_chains.txt" --work "$work/scan_shift"
+expect_fail no_valid_reset python3 scripts/reset_check.py --work "$work/reset" --rtl-root "$work/no_valid_reset"
+expect_fail to_slvt python3 scripts/check_vt.py "$work/to_slvt.def"
+expect_fail upsized openroad -python -exit scripts/check_utilization.py --def "$build/place/$top.def" \
+  --synth "$work/upsized.v" --rev "$rev"
+
+# The placed database has no clock tree
+expect_fail no_tree env CLOCK_STAGE=place $PNR_CMD scripts/clock_report.tcl
+
+echo "test_project_checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
