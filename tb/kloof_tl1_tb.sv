@@ -1,17 +1,6 @@
 // Kloof-TL1 top-level testbench
 
-module kloof_tl1_tb;
-
-  // register map
-  localparam logic [7:0] CTRL = 8'h00;
-  localparam logic [7:0] COMMAND = 8'h04;
-  localparam logic [7:0] STATUS = 8'h08;
-  localparam logic [7:0] HIT_COUNT = 8'h0C;
-  localparam logic [7:0] MISS_COUNT = 8'h10;
-
-  localparam logic [31:0] INVALIDATE = 32'h1;
-  localparam logic [31:0] CLEAR_ERROR = 32'h2;
-  localparam logic [31:0] CLEAR_COUNTERS = 32'h4;
+package kloof_tl1_tb_pkg;
 
   // layout codes
   localparam logic [1:0] LINEAR = 2'd0;
@@ -19,113 +8,17 @@ module kloof_tl1_tb;
   localparam logic [1:0] MORTON = 2'd2;
   localparam logic [1:0] LINEAR_ALT = 2'd3;
 
-  localparam int ERROR_LIMIT = 3;
-
   typedef struct packed {
     logic [63:0] desc;
     logic [59:0] v;
     logic [59:0] u;
   } quad_t;
 
-  typedef struct packed {
-    logic             probe;
-    quad_t            quad;
-  } send_t;
-
   // distinct {layout, line} pairs in first-texel order
   typedef struct packed {
     logic [4:0]        count;
     logic [15:0][37:0] key;
   } line_list_t;
-
-  typedef struct {
-    quad_t        quad;
-    logic [511:0] data;
-    line_list_t   lines;
-    int           number;
-    longint       accepted;
-    bit           probe;
-  } expect_t;
-
-  // run options
-  string test_name;
-  real period_ns;
-  int unsigned seed;
-
-  // ports
-  logic         clk_core;
-  logic         rst_core_n;
-  logic         clk_reg;
-  logic         rst_reg_n;
-  logic         tex_req_valid;
-  logic         tex_req_ready;
-  logic [59:0]  tex_req_u;
-  logic [59:0]  tex_req_v;
-  logic [63:0]  tex_req_desc;
-  logic         tex_rsp_valid;
-  logic         tex_rsp_ready;
-  logic [511:0] tex_rsp_data;
-  logic         l2_req_valid;
-  logic         l2_req_ready;
-  logic [35:0]  l2_req_line;
-  logic [3:0]   l2_req_id;
-  logic         l2_fill_valid;
-  logic [3:0]   l2_fill_id;
-  logic         l2_fill_beat;
-  logic [255:0] l2_fill_data;
-  logic         l2_fill_credit;
-  logic [287:0] ldret_in;
-  logic [287:0] ldret_out;
-  logic         reg_req;
-  logic         reg_ack;
-  logic         reg_write;
-  logic [7:0]   reg_addr;
-  logic [31:0]  reg_wdata;
-  logic [31:0]  reg_rdata;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [16:0]  scan_in;
-  logic [16:0]  scan_out;
-
-  kloof_tl1 dut (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
-    .clk_reg        (clk_reg),
-    .rst_reg_n      (rst_reg_n),
-    .tex_req_valid  (tex_req_valid),
-    .tex_req_ready  (tex_req_ready),
-    .tex_req_u      (tex_req_u),
-    .tex_req_v      (tex_req_v),
-    .tex_req_desc   (tex_req_desc),
-    .tex_rsp_valid  (tex_rsp_valid),
-    .tex_rsp_ready  (tex_rsp_ready),
-    .tex_rsp_data   (tex_rsp_data),
-    .l2_req_valid   (l2_req_valid),
-    .l2_req_ready   (l2_req_ready),
-    .l2_req_line    (l2_req_line),
-    .l2_req_id      (l2_req_id),
-    .l2_fill_valid  (l2_fill_valid),
-    .l2_fill_id     (l2_fill_id),
-    .l2_fill_beat   (l2_fill_beat),
-    .l2_fill_data   (l2_fill_data),
-    .l2_fill_credit (l2_fill_credit),
-    .ldret_in       (ldret_in),
-    .ldret_out      (ldret_out),
-    .reg_req        (reg_req),
-    .reg_ack        (reg_ack),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
-
-  // ------------------------------------------------------------------
-  // Texture addressing
-  // ------------------------------------------------------------------
 
   function automatic logic [1:0] layout_of(logic [63:0] desc);
     return desc[51:50] == LINEAR_ALT ? LINEAR : desc[51:50];
@@ -270,14 +163,7 @@ module kloof_tl1_tb;
     return (int'(list.count) + 3) / 4;
   endfunction
 
-  // ------------------------------------------------------------------
-  // Random numbers: one generator per process, so runs repeat exactly
-  // ------------------------------------------------------------------
-
-  logic [63:0] core_random_state;
-  logic [63:0] reg_random_state;
-  logic [63:0] test_random_state;
-
+  // xorshift step on the caller's own state
   function automatic logic [31:0] next_random(inout logic [63:0] state);
     /* verilator no_inline_task */
     logic [63:0] scrambled;
@@ -288,18 +174,149 @@ module kloof_tl1_tb;
     return scrambled[63:32];
   endfunction
 
-  function automatic int unsigned core_random(int unsigned range);
+  function automatic logic [255:0] line_beat(logic [35:0] line, int beat);
     /* verilator no_inline_task */
+    logic [255:0] data;
+    for (int j = 0; j < 8; j++)
+      data[32*j +: 32] = texel_value(line, 4'(8*beat + j));
+    return data;
+  endfunction
+
+  function automatic quad_t make_quad(logic [63:0] desc, int u0, int v0, int u1, int v1,
+                                      int u2, int v2, int u3, int v3);
+    quad_t quad;
+    quad.desc = desc;
+    quad.u = {15'(u3), 15'(u2), 15'(u1), 15'(u0)};
+    quad.v = {15'(v3), 15'(v2), 15'(v1), 15'(v0)};
+    return quad;
+  endfunction
+
+endpackage
+
+module kloof_tl1_tb;
+
+  import kloof_tl1_tb_pkg::*;
+
+  // register map
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] COMMAND = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] HIT_COUNT = 8'h0C;
+  localparam logic [7:0] MISS_COUNT = 8'h10;
+
+  localparam logic [31:0] INVALIDATE = 32'h1;
+  localparam logic [31:0] CLEAR_ERROR = 32'h2;
+  localparam logic [31:0] CLEAR_COUNTERS = 32'h4;
+
+  localparam int ERROR_LIMIT = 3;
+
+  typedef struct packed {
+    logic             probe;
+    quad_t            quad;
+  } send_t;
+
+  typedef struct {
+    quad_t        quad;
+    logic [511:0] data;
+    line_list_t   lines;
+    int           number;
+    longint       accepted;
+    bit           probe;
+  } expect_t;
+
+  // run options
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+
+  // ports
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_reg;
+  logic         rst_reg_n;
+  logic         tex_req_valid;
+  logic         tex_req_ready;
+  logic [59:0]  tex_req_u;
+  logic [59:0]  tex_req_v;
+  logic [63:0]  tex_req_desc;
+  logic         tex_rsp_valid;
+  logic         tex_rsp_ready;
+  logic [511:0] tex_rsp_data;
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [35:0]  l2_req_line;
+  logic [3:0]   l2_req_id;
+  logic         l2_fill_valid;
+  logic [3:0]   l2_fill_id;
+  logic         l2_fill_beat;
+  logic [255:0] l2_fill_data;
+  logic         l2_fill_credit;
+  logic [287:0] ldret_in;
+  logic [287:0] ldret_out;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  kloof_tl1 dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (rst_reg_n),
+    .tex_req_valid  (tex_req_valid),
+    .tex_req_ready  (tex_req_ready),
+    .tex_req_u      (tex_req_u),
+    .tex_req_v      (tex_req_v),
+    .tex_req_desc   (tex_req_desc),
+    .tex_rsp_valid  (tex_rsp_valid),
+    .tex_rsp_ready  (tex_rsp_ready),
+    .tex_rsp_data   (tex_rsp_data),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_ready   (l2_req_ready),
+    .l2_req_line    (l2_req_line),
+    .l2_req_id      (l2_req_id),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_id     (l2_fill_id),
+    .l2_fill_beat   (l2_fill_beat),
+    .l2_fill_data   (l2_fill_data),
+    .l2_fill_credit (l2_fill_credit),
+    .ldret_in       (ldret_in),
+    .ldret_out      (ldret_out),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Random numbers: one generator per process, so runs repeat exactly
+  // ------------------------------------------------------------------
+
+  logic [63:0] core_random_state;
+  logic [63:0] reg_random_state;
+  logic [63:0] test_random_state;
+
+  function automatic int unsigned core_random(int unsigned range);
     return next_random(core_random_state) % range;
   endfunction
 
   function automatic int unsigned test_random(int unsigned range);
-    /* verilator no_inline_task */
     return next_random(test_random_state) % range;
   endfunction
 
   function automatic logic [63:0] test_random64();
-    /* verilator no_inline_task */
     logic [63:0] value;
     value[63:32] = next_random(test_random_state);
     value[31:0] = next_random(test_random_state);
@@ -319,6 +336,7 @@ module kloof_tl1_tb;
   bit          core_reset_seen;
   bit          core_running;
   bit          core_flushed;
+  bit          scan_reset_on;
   int          core_resets;
   longint      core_release_edge;
   int          reg_fall_edges;
@@ -520,6 +538,9 @@ module kloof_tl1_tb;
     bit quiet;
     quiet = (!rst_core_n && core_fall_edges >= 3) ||
             (rst_core_n && core_reset_seen && core_rise_edges <= 3);
+    if (scan_reset_on)
+      quiet = (!rst_core_n && core_fall_edges >= 3) ||
+              (rst_core_n && core_reset_seen && core_rise_edges <= 1);
     if (!core_reset_seen)
       return;
 
@@ -542,6 +563,10 @@ module kloof_tl1_tb;
       rsp_waiting = 1'b0;
       l2_waiting = 1'b0;
     end
+
+    // the pin bypasses the two synchronizer flops, so the release comes two edges early
+    if (scan_reset_on && rst_core_n && core_reset_seen && core_rise_edges == 3 && tex_req_ready !== 1'b1)
+      fail("tex_req_ready low for the fourth edge after a release with scan_mode high");
 
     if (enable_low_watch && core_running && tex_req_ready === 1'b1)
       fail("tex_req_ready high while CTRL.ENABLE is 0");
@@ -800,14 +825,6 @@ module kloof_tl1_tb;
     end
   endfunction
 
-  function automatic logic [255:0] line_beat(logic [35:0] line, int beat);
-    /* verilator no_inline_task */
-    logic [255:0] data;
-    for (int j = 0; j < 8; j++)
-      data[32*j +: 32] = texel_value(line, 4'(8*beat + j));
-    return data;
-  endfunction
-
   function automatic void send_beat(int id, int beat, logic [255:0] data);
     l2_fill_valid = 1'b1;
     l2_fill_id = 4'(id);
@@ -874,6 +891,8 @@ module kloof_tl1_tb;
     bit quiet;
     reg_running = rst_reg_n && reg_rise_edges >= 4;
     quiet = (!rst_reg_n && reg_fall_edges >= 3) || (rst_reg_n && reg_reset_seen && reg_rise_edges <= 3);
+    if (scan_reset_on)
+      quiet = (!rst_reg_n && reg_fall_edges >= 3) || (rst_reg_n && reg_reset_seen && reg_rise_edges <= 1);
     if (reg_reset_seen) begin
       if ($isunknown(reg_ack))
         fail("reg_ack unknown");
@@ -1109,14 +1128,12 @@ module kloof_tl1_tb;
   endtask
 
   function automatic logic [63:0] make_desc(logic [1:0] code, logic [35:0] base, logic [13:0] pitch);
-    /* verilator no_inline_task */
     return {12'(next_random(test_random_state)), code, pitch, base};
   endfunction
 
   // SystemVerilog leaves the order of arguments open, so each number is
   // drawn in its own statement to keep runs equal across simulators.
   function automatic quad_t random_quad(logic [63:0] desc, int u_first, int u_range, int v_first, int v_range);
-    /* verilator no_inline_task */
     int u [4];
     int v [4];
     for (int p = 0; p < 4; p++) begin
@@ -1127,7 +1144,6 @@ module kloof_tl1_tb;
   endfunction
 
   function automatic logic [63:0] random_desc(int codes, int pitches);
-    /* verilator no_inline_task */
     logic [1:0]  code;
     logic [35:0] base;
     code = 2'(test_random(codes));
@@ -1135,25 +1151,14 @@ module kloof_tl1_tb;
     return make_desc(code, base, 14'(test_random(pitches)));
   endfunction
 
-  function automatic quad_t make_quad(logic [63:0] desc, int u0, int v0, int u1, int v1,
-                                      int u2, int v2, int u3, int v3);
-    quad_t quad;
-    quad.desc = desc;
-    quad.u = {15'(u3), 15'(u2), 15'(u1), 15'(u0)};
-    quad.v = {15'(v3), 15'(v2), 15'(v1), 15'(v0)};
-    return quad;
-  endfunction
-
   // every pixel's footprint inside one 3 x 3 window at (u0, v0)
   function automatic quad_t window_quad(logic [63:0] desc, int u0, int v0);
-    /* verilator no_inline_task */
     return random_quad(desc, u0, 2, v0, 2);
   endfunction
 
   // a quad inside line `line` alone, in any layout (pitch 0 keeps the
   // linear footprint in one line)
   function automatic quad_t one_line_quad(logic [1:0] code, logic [35:0] line);
-    /* verilator no_inline_task */
     logic [63:0] desc;
     desc = make_desc(code, line, 14'd0);
     return random_quad(desc, 0, 3, 0, 3);
@@ -1206,7 +1211,6 @@ module kloof_tl1_tb;
   // A random quad: each pixel lands on a line boundary or not, and near the
   // previous pixel or far from it, which gives one to sixteen lines.
   function automatic quad_t spread_quad(logic [63:0] desc, int u_base, int v_base, int edge_pct = 50);
-    /* verilator no_inline_task */
     int u [4];
     int v [4];
     int width;
@@ -1257,6 +1261,20 @@ module kloof_tl1_tb;
     if (reset_reg_too)
       rst_reg_n = 1'b1;
     note("rst_core_n released");
+  endtask
+
+  // resets with scan_mode high
+  task automatic scan_reset(int hold_cycles);
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    scan_reset_on = 1'b1;
+    wait_cycles(4);
+    core_reset(hold_cycles, 1'b1);
+    wait_core_running();
+    wait_reg_running();
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    scan_reset_on = 1'b0;
   endtask
 
   task automatic wait_core_running();
@@ -1335,7 +1353,6 @@ module kloof_tl1_tb;
 
   // a conflict-free hit of up to four lines from one of the hot textures
   function automatic quad_t hot_quad(int texture);
-    /* verilator no_inline_task */
     int u0;
     int v0;
     u0 = test_random(hot_u_last[texture] + 1);
@@ -1361,7 +1378,6 @@ module kloof_tl1_tb;
 
   // mixed traffic: hot hits, fresh misses, conflicting and wide quads
   function automatic quad_t mixed_quad();
-    /* verilator no_inline_task */
     logic [63:0] desc;
     int          kind;
     int          u0;
@@ -2220,6 +2236,17 @@ module kloof_tl1_tb;
     wait_reg_running();
     for (int i = 0; i < 60; i++)
       send(mixed_quad());
+    wait_cycles(40);
+
+    note("both resets with scan_mode high");
+    scan_reset(6);
+    for (int i = 0; i < 40; i++)
+      send(mixed_quad());
+    wait_cycles(60);
+    scan_reset(3);
+    reg_expect(CTRL, 32'h3, "CTRL after a reset with scan_mode high");
+    for (int i = 0; i < 40; i++)
+      send(mixed_quad());
     wait_idle("pass-through", 8000);
     note($sformatf("ldret_out checked in %0d clocks across %0d core resets", ldret_checks, core_resets));
   endtask
@@ -2437,6 +2464,7 @@ module kloof_tl1_tb;
     core_reset_seen = 1'b0;
     core_running = 1'b0;
     core_flushed = 1'b0;
+    scan_reset_on = 1'b0;
     core_resets = 0;
     core_release_edge = 0;
     reg_fall_edges = 0;
@@ -2510,9 +2538,9 @@ module kloof_tl1_tb;
     reg_wait = 0;
     reg_idle_ticks = 0;
 
-    // inputs start known, both resets asserted
-    rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
+    // inputs start known, resets not yet asserted
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
     tex_req_valid = 1'b0;
     tex_req_u = '0;
     tex_req_v = '0;
@@ -2547,7 +2575,11 @@ module kloof_tl1_tb;
     line_cursor = {4'(next_random(test_random_state)), 32'h0001_0000};
     note($sformatf("clk_core period %0.3f ns, seed %0d", period_ns, seed));
 
-    // power-up reset of both domains
+    // Assert both resets after time zero, so the synchronizers see a
+    // falling pin and the reset counts start from it.
+    #(0.2ns);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
     repeat (24) @(posedge clk_core);
     #(period_ns * 0.4 * 1ns);
     rst_core_n = 1'b1;
