@@ -17,7 +17,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -D rev=$(REV)
 
 
 .PHONY: all synth floorplan pdn place signoff-early equiv check-floorplan ci image model \
-        cts route final views signoff clean-stage
+        cts route congestion final gds views signoff clean-stage
 
 all: place
 
@@ -59,10 +59,11 @@ check-floorplan: place
 	  --outline $(BUILD)/floorplan/outline.txt --rev $(REV)
 
 # Draw at a scale that still shows standard cells, then shrink the picture for the documents
-image: place
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_PNG=$(BUILD)/place/layout.png \
+IMAGE_STAGE ?= place
+image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE)/$(TOP).def IMAGE_PNG=$(BUILD)/$(IMAGE_STAGE)/layout.png \
 	  BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) openroad -exit flow/image.tcl
-	convert $(BUILD)/place/layout.png -resize 1000x -colors 16 PNG8:doc/layout.png
+	convert $(BUILD)/$(IMAGE_STAGE)/layout.png -resize 1000x -colors 16 PNG8:doc/layout.png
 
 ci:
 	bash scripts/ci.sh
@@ -71,6 +72,54 @@ ci:
 model:
 	bash model/murphi/run.sh
 
-# Later stages of the flow
-cts route final views signoff:
+cts: place
+	@$(STAGE) cts $(BUILD)/cts/stamp --log $(BUILD)/cts/cts.log \
+	  --inputs $(BUILD)/place/$(TOP).def flow/config.tcl flow/cts.tcl $(CONSTRAINTS) $(PNR_HOOKS) \
+	  --outputs $(BUILD)/cts/$(TOP).def --value $(REV) -- $(PNR_CMD) flow/cts.tcl
+	@grep '^cts:' $(BUILD)/cts/cts.log
+	@cat $(BUILD)/cts/timing.txt
+
+route: cts
+	@$(STAGE) route $(BUILD)/route/stamp --log $(BUILD)/route/route.log \
+	  --inputs $(BUILD)/cts/$(TOP).def flow/config.tcl flow/route.tcl $(CONSTRAINTS) $(PNR_HOOKS) \
+	  --outputs $(BUILD)/route/$(TOP).def --value $(REV) -- $(PNR_CMD) flow/route.tcl; \
+	status=$$?; grep '^route:' $(BUILD)/route/route.log; $(MAKE) --no-print-directory congestion; exit $$status
+
+# Draw the global routes' demand over capacity, also after a route that stopped on overflow
+congestion:
+	python3 scripts/congestion_map.py --def $(BUILD)/cts/$(TOP).def --guide $(BUILD)/route/$(TOP).guide \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --report $(BUILD)/route/congestion.rpt --png $(BUILD)/route/congestion.png
+
+final: route
+	@$(STAGE) final $(BUILD)/final/stamp --log $(BUILD)/final/final.log \
+	  --inputs $(BUILD)/route/$(TOP).def flow/config.tcl flow/final.tcl $(CONSTRAINTS) \
+	  --outputs $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v --value $(REV) -- $(PNR_CMD) flow/final.tcl
+	@grep '^final:' $(BUILD)/final/final.log
+
+# Merge the standard cells' layouts into the routed design; macros without a layout stay empty
+gds: final
+	@$(STAGE) gds $(BUILD)/final/gds.stamp --log $(BUILD)/final/gds.log \
+	  --inputs $(BUILD)/final/$(TOP).def scripts/def2gds.py \
+	  --outputs $(BUILD)/final/$(TOP).gds --value $(REV) -- \
+	  klayout -b -r scripts/def2gds.py -rd def_file=$(BUILD)/final/$(TOP).def -rd out=$(BUILD)/final/$(TOP).gds \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*'
+	@tail -n 3 $(BUILD)/final/gds.log
+
+# Whole sign-off of the final layout, then the project's own checks of it
+SIGNOFF_OUT ?= build/signoff/$(TOP)-$(REV)
+SIGNOFF_CHECKS ?=
+signoff: gds
+	$(SIGNOFF) --out $(SIGNOFF_OUT)
+	$(if $(SIGNOFF_CHECKS),$(SIGNOFF_CHECKS))
+
+views:
 	@echo "$@: this stage is not part of the flow yet"; exit 1
+
+# Project checks of the latest layout: scan shift, reset, Vt mix, utilization and clock report
+.PHONY: project-checks project-checks-faults
+project-checks:
+	@PNR_CMD='$(PNR_CMD)' bash scripts/project_checks.sh $(BUILD) $(REV)
+
+# Each project check on its bad input from tests/cases, where it must fail
+project-checks-faults:
+	@PNR_CMD='$(PNR_CMD)' bash scripts/test_project_checks.sh $(BUILD) $(REV)

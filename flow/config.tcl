@@ -46,11 +46,11 @@ set step_x 0.432
 # Floorplan: macro plan, in um from the north-west corner of the die
 set top_margin 10.8
 set address_width 34.56
-set tag_channel 17.28
-set tag_gap 12.96
+set tag_channel 21.60
+set tag_gap 19.44
 set fifo_gap 4.32
-set bank_channel 8.64
-set crossbar_channel 25.92
+set bank_channel 12.96
+set crossbar_channel 34.56
 set east_margin 12.96
 set least_miss_width 12.0
 set halo 0.54
@@ -81,14 +81,29 @@ set riser_pitch 10.8
 set riser_offset 2.7
 
 # Placement
-set place_density 0.62
+set place_density 0.50
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set core_chains 16
 set reg_chains 1
 
+# Clock trees
+set clock_wire_layer M5
+set root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set max_skew 30
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_lead 40
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set hold_margin 12
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.3
+set route_threads 12
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Read the kit and the design of one stage
 proc read_kit {} {
@@ -97,6 +112,31 @@ proc read_kit {} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
   foreach lib $slow_libs { read_liberty $lib }
+}
+
+# Read the kit at both corners, for the stages from the clock tree on
+proc read_kit_corners {} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs threads
+  set_thread_count $threads
+  define_corners ss ff
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  foreach lib $slow_libs { read_liberty -corner ss $lib }
+  foreach lib $fast_libs { read_liberty -corner ff $lib }
+}
+
+# Read a stage behind the tree, and time it on estimated wires before the constraints are
+# read, so that the port budgets take the register nearest the mean arrival of these wires
+proc read_stage_corners {stage} {
+  global build design sdc platform dont_use clock_wire_layer
+  read_kit_corners
+  read_db $build/$stage/$design.odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $sdc
 }
 
 proc read_stage {stage {constraints 1}} {

@@ -152,7 +152,7 @@ puts "place: [llength $chains] chains stitched"
 
 # Place again, driven by timing
 estimate_parasitics -placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer ports and repair slew, load and fanout (scan_en gets its tree here)
 buffer_ports

@@ -8,3 +8,10 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 005,2026-12-20,12b2590+work tree,place,1.5,0.0,18.6,0.0988,,110610,33400,netlist of 001-L4; FF hold -8.5 ps on FIFO wdata_in with ideal clocks
 006,2026-12-20,12b2590+work tree,place,-149.5,-5470.8,17.3,0.0984,,,33323,make ci from a clean build; named crossing bounds lost in the scan swap
 007,2026-12-20,4f6d923+work tree,place,31.8,0.0,18.5,0.0992,,106462,33151,constraints read after the scan swap; scan-control bound in flow.sdc
+008-gr1,2026-12-20,1fb918a+work tree,global route,,,,61611,,,,floorplan of 007 with clock trees; adjustment 0.5; stopped before detailed routing on overflow
+008-gr2,2026-12-20,1fb918a+work tree,global route,,,,2190,,,,crossbar channel 34.56 um and tag channel 21.60 um; adjustment 0.3 from here on
+008-gr3,2026-12-20,1fb918a+work tree,global route,,,,2435,,,,routability-driven second placement; kept
+008-gr4,2026-12-20,1fb918a+work tree,global route,,,,1598,,,,placement density 0.50
+008-gr5,2026-12-20,1fb918a+work tree,global route,,,,1496,,,,tag row gap 19.44 um and bank pair channel 12.96 um; floorplan of 008
+008,2026-12-20,505dd04+work tree,signoff,19.7,0.0,4.0,1678,0,114020,34785,first full pass; flow's extracted timing; sign-off in build/signoff-base
+009,2026-12-20,505dd04+work tree,final,19.7,0.0,11.3,1678,0,114540,34827,hold repair on extracted routes and fill inside the pin strips; not signed off

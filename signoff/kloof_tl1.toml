@@ -4,6 +4,9 @@ include = "signoff/kloof_tl1.limits.toml"
 name = "kloof_tl1-$rev"
 design = "design.json"
 
+# Reading the whole design for the mutants takes yosys over 15 minutes, so every time-out is tripled.
+patience = 3
+
 [vars]
 rev = "base"
 
