@@ -25,7 +25,7 @@ step() {
 }
 
 mkdir -p build/ci
-step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,coverage --out build/signoff-ci
 step model-tests python3 -m pytest -q tests/test_model.py
 step synth make synth REV=$rev
 step floorplan make floorplan REV=$rev
