@@ -1,0 +1,16 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 0cf4081, the last commit that changed
+``rtl/``. The first full pass (``008-first-full-pass.rst``) was built from
+it, and the testbench, coverage (99.3% of lines, 99.7% of branches) and the
+project's checks ran on it.
+
+From here on, a change to ``rtl/`` needs a reason from a sign-off report,
+a review or a failing test, named in its commit and in a run record.
+
+One change is ready and not applied: the tag unit's array updates were
+reworked for timing margin (kloof_tags alone: +47 ps to +88 ps of slack at
+943 ps before repair, 28,174 to 23,223 cells, with the kept rows replaced by
+a re-read of the changed set). The placed and routed block already meets
+setup without it, so it waits for a report that calls for it.
