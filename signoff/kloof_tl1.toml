@@ -122,3 +122,9 @@ reason = "core_rdata is loaded with the rising acknowledge and held until the ne
 scheme = "static"
 from = ["scan_en", "scan_mode"]
 reason = "scan controls are set before a test starts and held by case analysis in every mode"
+
+[[allow]]
+what = "unread_input"
+names = ["tex_req_desc[52]", "tex_req_desc[53]", "tex_req_desc[54]", "tex_req_desc[55]", "tex_req_desc[56]", "tex_req_desc[57]", "tex_req_desc[58]", "tex_req_desc[59]", "tex_req_desc[60]", "tex_req_desc[61]", "tex_req_desc[62]", "tex_req_desc[63]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the specification reserves descriptor bits 63:52 and ignores them, and no register has a writable bit above bit 2, so the upper write data is never read"
+
