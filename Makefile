@@ -107,7 +107,7 @@ gds: final
 
 # Whole sign-off of the final layout, then the project's own checks of it
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(REV)
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= $(MAKE) project-checks REV=$(REV)
 signoff: gds
 	$(SIGNOFF) --out $(SIGNOFF_OUT)
 	$(if $(SIGNOFF_CHECKS),$(SIGNOFF_CHECKS))

@@ -153,10 +153,10 @@ Sign-off
 
 The whole sign-off ran on the final files in the background (``signoff run
 signoff/kloof_tl1.toml -j 8 --out build/signoff-base``, with the committed
-tree at 505dd04 and these flow files). Its first 20 checks took 38 minutes,
-and the mutants, RTL, routing, DRC, power, drop, clock and constraint checks
-were still running when this record was written. The checks that had ended
-are in ``runs/008-signoff.txt``. Timing passed in both modes at every
+tree at 505dd04 and these flow files). After 45 minutes, 17 checks had
+ended (power passed last), and the mutants, RTL, routing, DRC, drop, clock
+and constraint checks were still running when this record was written. The
+checks that had ended are in ``runs/008-signoff.txt``. Timing passed in both modes at every
 corner:
 
 .. list-table::
