@@ -570,8 +570,10 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop with a synchronous reset, except the two flops
-of each reset synchronizer. Each pipeline stage has one clock gate whose
-enable is the stage's advance signal or the domain's reset, with
+of each reset synchronizer. Each pipeline stage has its own clock gate,
+or two where part of its registers advance on their own (Q0's skid buffer,
+A3's quad copy, D0's pass state, the east output register). A gate's
+enable is its registers' advance signal or the domain's reset, with
 ``scan_en`` on its test pin, so that a reset reaches every register even
 while its stage is stalled. ``scan_mode`` high replaces each reset
 synchronizer's output by its pin. Chains 0 to 15 are on clk_core and chain
