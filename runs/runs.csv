@@ -15,3 +15,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 008-gr5,2026-12-20,1fb918a+work tree,global route,,,,1496,,,,tag row gap 19.44 um and bank pair channel 12.96 um; floorplan of 008
 008,2026-12-20,505dd04+work tree,signoff,19.7,0.0,4.0,1678,0,114020,34785,first full pass; flow's extracted timing; sign-off in build/signoff-base
 009,2026-12-20,505dd04+work tree,final,19.7,0.0,11.3,1678,0,114540,34827,hold repair on extracted routes and fill inside the pin strips; not signed off
+010,2026-12-20,2bcd434,sign-off (partial),26.0,0.0,1.4,,,114020,34785,remaining checks of 008's sign-off; structure passes with the unread inputs listed; lvs wells and rst_reg_n buffer open; rtl routing drc ir clocks sdc constrained exceptions not judged in time
