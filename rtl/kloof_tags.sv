@@ -683,8 +683,10 @@ module kloof_tags
     end
     for (int k = 0; k < LOOKUPS; k++) begin
       write_same[k] = write_slot_set[k] == write_set;
-      if (write_pending[k] & write_same[k]) begin
-        write_row[32*result_way[k] +: 32] = write_slot_tag[k];
+      for (int a = 0; a < WAYS; a++) begin
+        if (write_pending[k] & write_same[k] & (result_way[k] == WAY_W'(a))) begin
+          write_row[32*a +: 32] = write_slot_tag[k];
+        end
       end
     end
   end

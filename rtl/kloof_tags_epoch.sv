@@ -44,6 +44,7 @@ module kloof_tags_epoch
   logic                                clear;
   logic [1:0]                          add;
   logic [1:0]                          remove;
+  logic [SETS-1:0][WAYS-1:0]           mark;
 
   // Swap only while some epoch holds anything, so an idle unit keeps its
   // clock gate shut.
@@ -131,6 +132,16 @@ module kloof_tags_epoch
     end
   end
 
+  // Ways that the pending marks name, as one vector
+  always_comb begin
+    mark = '0;
+    for (int k = 0; k < LOOKUPS; k++) begin
+      for (int s = 0; s < SETS; s++) begin
+        mark[s] = mark[s] | (mark_hot[k] & {WAYS{mark_pending[k] & mark_high[k][s / 8] & mark_low[k][s % 8]}});
+      end
+    end
+  end
+
   // Marks go to the current epoch and a swap clears the older one, so the
   // two never meet in one clock.
   always_ff @(posedge epoch_clk) begin
@@ -138,20 +149,13 @@ module kloof_tags_epoch
       in_use <= '0;
       marked <= '0;
     end else begin
-      if (swap) begin
-        in_use[~current] <= '0;
-        marked[~current] <= 1'b0;
-      end
-      if (|mark_pending) begin
-        marked[current] <= 1'b1;
-      end
-      for (int s = 0; s < SETS; s++) begin
-        for (int a = 0; a < WAYS; a++) begin
-          for (int k = 0; k < LOOKUPS; k++) begin
-            if (mark_pending[k] & mark_high[k][s / 8] & mark_low[k][s % 8] & mark_hot[k][a]) begin
-              in_use[current][s][a] <= 1'b1;
-            end
-          end
+      for (int e = 0; e < 2; e++) begin
+        if (swap & (current != 1'(e))) begin
+          in_use[e] <= '0;
+          marked[e] <= 1'b0;
+        end else if (current == 1'(e)) begin
+          in_use[e] <= in_use[e] | mark;
+          marked[e] <= marked[e] | (|mark_pending);
         end
       end
     end

@@ -16,3 +16,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 008,2026-12-20,505dd04+work tree,signoff,19.7,0.0,4.0,1678,0,114020,34785,first full pass; flow's extracted timing; sign-off in build/signoff-base
 009,2026-12-20,505dd04+work tree,final,19.7,0.0,11.3,1678,0,114540,34827,hold repair on extracted routes and fill inside the pin strips; not signed off
 010,2026-12-20,2bcd434,sign-off (partial),26.0,0.0,1.4,,,114020,34785,remaining checks of 008's sign-off; structure passes with the unread inputs listed; lvs wells and rst_reg_n buffer open; rtl routing drc ir clocks sdc constrained exceptions not judged in time
+011,2026-12-20,4428d10+work tree,final,34.6,0.0,9.7,1486,0,87812,34707,tag unit rewritten so that the mutant check's Yosys read is fast and its written RTL passes the testbench; flow's extracted timing; not signed off
