@@ -4,7 +4,10 @@ REV ?= base
 TOP := kloof_tl1
 ROOT := $(CURDIR)
 BUILD := build/$(REV)
-SYNTH_DIR = $(abspath $(BUILD))/synth
+
+# Both revisions place the one netlist, which synthesis writes beside the base revision
+SYNTH_BUILD := build/base
+SYNTH_DIR = $(abspath $(SYNTH_BUILD))/synth
 
 include tools/tools.mk
 
@@ -23,14 +26,14 @@ all: place
 
 synth:
 	@mkdir -p $(SYNTH_DIR)/reports
-	@$(STAGE) synth $(BUILD)/synth/stamp --log $(BUILD)/synth/synth.log \
+	@$(STAGE) synth $(SYNTH_BUILD)/synth/stamp --log $(SYNTH_BUILD)/synth/synth.log \
 	  --inputs $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) \
-	  --outputs $(BUILD)/synth/$(TOP).v --value "$(SYNTH_SETTINGS)" -- '$(SYNTH_CMD) && $(SYNTH_COUNT_CMD)'
-	@python3 scripts/unit_counts.py $(BUILD)/synth
+	  --outputs $(SYNTH_BUILD)/synth/$(TOP).v --value "$(SYNTH_SETTINGS)" -- '$(SYNTH_CMD) && $(SYNTH_COUNT_CMD)'
+	@python3 scripts/unit_counts.py $(SYNTH_BUILD)/synth
 
 floorplan: synth
 	@$(STAGE) floorplan $(BUILD)/floorplan/stamp --log $(BUILD)/floorplan/floorplan.log \
-	  --inputs $(BUILD)/synth/$(TOP).v flow/config.tcl flow/floorplan.tcl $(CONSTRAINTS) \
+	  --inputs $(SYNTH_BUILD)/synth/$(TOP).v flow/config.tcl flow/floorplan.tcl $(CONSTRAINTS) \
 	  --outputs $(BUILD)/floorplan/$(TOP).odb --value $(REV) -- $(PNR_CMD) flow/floorplan.tcl
 	@grep '^floorplan:' $(BUILD)/floorplan/floorplan.log
 
@@ -118,8 +121,9 @@ views:
 # Project checks of the latest layout: scan shift, reset, Vt mix, utilization and clock report
 .PHONY: project-checks project-checks-faults
 project-checks:
-	@PNR_CMD='$(PNR_CMD)' bash scripts/project_checks.sh $(BUILD) $(REV)
+	@PNR_CMD='$(PNR_CMD)' SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v bash scripts/project_checks.sh $(BUILD) $(REV)
 
 # Each project check on its bad input from tests/cases, where it must fail
 project-checks-faults:
-	@PNR_CMD='$(PNR_CMD)' bash scripts/test_project_checks.sh $(BUILD) $(REV)
+	@PNR_CMD='$(PNR_CMD)' SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v bash scripts/test_project_checks.sh $(BUILD) $(REV)
+

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 
 # Read the netlist
 read_kit
-read_verilog $build/synth/$design.v
+read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 read_sdc $sdc
 source $platform/setRC.tcl

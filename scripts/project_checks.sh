@@ -43,7 +43,7 @@ step reset_rtl python3 scripts/reset_check.py --work "$work/reset_rtl"
 step reset_netlist python3 scripts/reset_check.py --work "$work/reset_netlist" --netlist "$netlist"
 step check_vt python3 scripts/check_vt.py "${layout:-$build/place/$top.def}"
 step check_utilization openroad -python -exit scripts/check_utilization.py --def "${layout:-$build/place/$top.def}" \
-  --synth "$build/synth/$top.v" --rev "$rev"
+  --synth "${SYNTH_NETLIST:-$build/synth/$top.v}" --rev "$rev"
 step clock_report env $PNR_CMD scripts/clock_report.tcl
 
 [ -n "$failures" ] && echo "project_checks: failed:$failures"

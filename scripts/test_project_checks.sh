@@ -33,9 +33,9 @@ mkdir -p "$work/no_valid_reset"
 cp -r rtl "$work/no_valid_reset/"
 sed -i -f tests/cases/reset_check/no_valid_reset.sed "$work/no_valid_reset/rtl/kloof_xbar_obuf.sv"
 sed -f tests/cases/check_vt/to_slvt.sed "$build/place/$top.def" > "$work/to_slvt.def"
-sed -f tests/cases/check_utilization/upsized.sed "$build/synth/$top.v" > "$work/upsized.v"
+sed -f tests/cases/check_utilization/upsized.sed "${SYNTH_NETLIST:-$build/synth/$top.v}" > "$work/upsized.v"
 for pair in "$build/place/$top.v cut_chain.v" "rtl/kloof_xbar_obuf.sv no_valid_reset/rtl/kloof_xbar_obuf.sv" \
-            "$build/place/$top.def to_slvt.def" "$build/synth/$top.v upsized.v"; do
+            "$build/place/$top.def to_slvt.def" "${SYNTH_NETLIST:-$build/synth/$top.v} upsized.v"; do
   set -- $pair
   if cmp -s "$1" "$work/$2"; then
     echo "test_project_checks: $2 is the same as $1"

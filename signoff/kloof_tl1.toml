@@ -11,7 +11,7 @@ patience = 3
 rev = "base"
 
 [files]
-synth = "build/$rev/synth/kloof_tl1.v"
+synth = "build/base/synth/kloof_tl1.v"
 def = "build/$rev/final/kloof_tl1.def"
 gds = "build/$rev/final/kloof_tl1.gds"
 
