@@ -115,8 +115,19 @@ signoff: gds
 	$(SIGNOFF) --out $(SIGNOFF_OUT)
 	$(if $(SIGNOFF_CHECKS),$(SIGNOFF_CHECKS))
 
-views:
-	@echo "$@: this stage is not part of the flow yet"; exit 1
+# Hand-off views of the final layout, with each corner's timing model written in a session of
+# its own that loads only that corner's libraries
+VIEWS := $(foreach suffix,.lef .v .spef .sdc _ss.lib _ff.lib,$(BUILD)/views/$(TOP)$(suffix))
+views: gds
+	@$(STAGE) views $(BUILD)/views/stamp --log $(BUILD)/views/views.log \
+	  --inputs $(BUILD)/final/$(TOP).odb flow/config.tcl flow/views.tcl flow/views_model.tcl $(CONSTRAINTS) \
+	  --outputs $(VIEWS) --value $(REV) -- '$(PNR_CMD) flow/views.tcl && \
+	  VIEWS_CORNER=ss $(PNR_CMD) flow/views_model.tcl && VIEWS_CORNER=ff $(PNR_CMD) flow/views_model.tcl'
+	@grep '^views:' $(BUILD)/views/views.log
+	@for view in $(VIEWS); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(VIEWS)
 
 # Project checks of the latest layout: scan shift, reset, Vt mix, utilization and clock report
 .PHONY: project-checks project-checks-faults
