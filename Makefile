@@ -138,3 +138,11 @@ project-checks:
 project-checks-faults:
 	@PNR_CMD='$(PNR_CMD)' SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v bash scripts/test_project_checks.sh $(BUILD) $(REV)
 
+# Pins of the narrow revision against the base on the north, west and east edges
+.PHONY: compare-pins compare-pins-faults
+compare-pins:
+	@python3 scripts/compare_pins.py build/base/final/$(TOP).def build/narrow/final/$(TOP).def
+
+# The pin comparison on its cases from tests/cases, each passing or failing as named
+compare-pins-faults:
+	@bash scripts/test_compare_pins.sh
