@@ -156,6 +156,19 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer ports and repair slew, load and fanout (scan_en gets its tree here)
 buffer_ports
+
+# Keep the reset ports' buffers through later repair, which in run 008 took out
+# the one on rst_reg_n and left the port on its synchronizer's reset pins
+foreach port {rst_core_n rst_reg_n} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "place: $port has no buffer of its own after buffer_ports"
+  }
+  $buffer setDoNotTouch 1
+  puts "place: [$buffer getName] on $port kept from repair"
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect
