@@ -2,7 +2,7 @@ Kloof-TL1 integration
 =====================
 
 Kloof-TL1 is placed in the GPU top as one flat hard macro, 380.16 um wide
-and 190.08 um high in the base revision (build 9eb52c7+work tree). It
+and 190.08 um high in the base revision (run 013). It
 contains its own clock trees, scan chains and power grid, and every port
 is registered next to its pin. The top sees the block through the
 hand-off views below.
@@ -75,7 +75,7 @@ Clocks
 the south edge. The two are asynchronous to each other. Each drives a tree
 inside the block, and the models give the tree's delay from the pin to the
 registers, which your top tree must allow for. For a rising edge with a
-20 ps slew at the pin, the base build 9eb52c7+work tree gives:
+20 ps slew at the pin, the base revision of run 013 gives:
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +103,7 @@ West and east pins are on M4, north and south pins on M5, and
 ``ldret_out`` leaves the south edge straight below ``ldret_in``. The
 abstract blocks M1 to M9 over the whole die, so the top routes around the
 block and never across it.
+The specification's "Floorplan" section gives the pin spans and pitches.
 
 Power and reset
 ---------------

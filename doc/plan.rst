@@ -578,3 +578,176 @@ enable is its registers' advance signal or the domain's reset, with
 while its stage is stalled. ``scan_mode`` high replaces each reset
 synchronizer's output by its pin. Chains 0 to 15 are on clk_core and chain
 16 on clk_reg, stitched by placement.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, wide east to west, laid out in the order of
+the data flow: request pins, address unit, tag copies, latency FIFO, data
+banks, crossbar and response pins, from west to east. The L2 port lies on
+the north edge between the tag channel and the banks, and the load-return
+bus crosses the bank field from north to south. The floorplan script finds
+every macro and port by name and places it by its distance from the
+north-west corner.
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist each time the
+floorplan runs. With A the area of the standard cells and macros and m the
+core margin of 2.16 um, a 2:1 die of height h at the starting utilization
+of 45% solves::
+
+   (2h - 2m)(h - 2m) = A / 0.45
+
+The height is rounded up to a multiple of 2.16 um, the least common
+multiple of the row height (0.27 um) and the M4 pitch (0.048 um), which
+leaves the utilization a little under 45%. Macro positions are rounded to
+this step vertically and to 0.432 um, where sites and M5 tracks meet,
+horizontally. For the narrow revision the script removes one step after
+another from the south edge until the starting utilization reaches 48%.
+Run 013 gives:
+
+=========================  =============================================
+Figure                     Run 013
+=========================  =============================================
+Standard cells, macros     12,587.9 um2, 18,396.6 um2
+Height from the equation   188.79 um
+Base die, core             380.16 x 190.08 um, 375.84 x 185.76 um
+Starting utilization       44.38%
+Narrow strip               15.12 um (56 rows), giving 48.31%
+=========================  =============================================
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on its west edge on M4 in the R0
+orientation. Macros are placed in R0 or MY only, so that the pins stay on
+a vertical edge, and every pin edge faces a channel.
+
+===========  ======================  ============  ==========================
+Macros       Cell                    Size (um)     Placement
+===========  ======================  ============  ==========================
+Tag copies   ``fakeram7_64x256``     33.25 x 46.8  2 x 2, west column MY
+FIFO slices  ``fakeregfile_64x64``   8.36 x 28.0   column, MY, 2.16 um apart
+Data banks   ``fakeram_256x64``      16.72 x 42.0  2 rows of 4 pairs, west MY
+===========  ======================  ============  ==========================
+
+The two tag columns face each other across the tag channel, which holds
+the compare logic. The FIFO pins face east, toward the data store's
+control. The banks are anchored to the east margin, bank b in row b / 8
+(row 0 north) and column b mod 8 from the west, and the crossbar runs east
+between the two rows. The space left between the FIFO column and the
+banks is the miss and control column, 45.21 um wide in run 013. The
+floorplan stops if it is narrower than 12.0 um, or if a macro reaches into
+the narrow strip.
+
+=======================  =======  ===========  ===========================
+Channel (um)             Setting  Run 013      Holds
+=======================  =======  ===========  ===========================
+West end, to the tags    34.56    34.56        address unit
+North margin             10.80    10.88-12.00  north port registers
+Tag channel              21.60    21.61        compare logic, tag pins
+Between tag rows         19.44    20.16        west to east wires
+Tags to FIFO column      4.32     4.33
+Bank channel             12.96    13.09        pins of a bank pair
+Crossbar channel         34.56    33.60        crossbar
+East margin              12.96    13.09        east output buffer
+=======================  =======  ===========  ===========================
+
+The placed widths differ because each macro's south edge is moved south
+onto the 2.16 um step, counted from the north edge, and its west edge onto
+the 0.432 um step. The tag channel, the gap between the tag rows, the bank
+channel and the crossbar channel were widened to their settings when the
+first global routes of run 008 found congestion there.
+
+In front of every pin edge, starting 1.08 um from the macro, a partial
+placement blockage 2.16 um wide lets the placer fill at most 50% of its
+area. It keeps room for the hold buffers of the SRAM inputs, which need
+50 ps of hold at FF (design review, R13), and its gap keeps the end caps of
+the rows, cut 0.54 um around each macro, outside it. Tap cells inside it
+are removed, because the legalizer takes a fixed cell there for a fault.
+The routing stage removes the blockages so that fill reaches those rows.
+
+Pins
+~~~~
+
+A group of pins is spread from its start at a pitch of whole 0.048 um
+tracks, so it may end short of its limit. West and east pins start 6.48 um
+below the north edge and end within 80% of the base height from it, clear
+of the narrow strip. They are on M4, whose tracks repeat with the rows, so
+that they stay on track in the narrow revision. Each ``ldret_out`` pin
+lies straight below its ``ldret_in`` pin. Spans run down from the north
+edge on the west and east, and east from the west edge on the north and
+south:
+
+=====  =====  ===============================  ====  ================  =====
+Edge   Layer  Ports                            Pins  Span, run 013     Pitch
+=====  =====  ===============================  ====  ================  =====
+West   M4     ``tex_req_*``                    186   7.24 to 149.32    0.768
+East   M4     ``tex_rsp_*``                    514   6.47 to 129.59    0.240
+North  M5     ``l2_req_*``, ``l2_fill_*``      305   78.64 to 166.19   0.288
+North  M5     ``clk_core``, ``rst_core_n``     2     190.09, 190.28
+North  M5     ``ldret_in``                     288   193.12 to 358.43  0.576
+South  M5     ``scan_*``, ``reg_*``,           113   6.49 to 71.00     0.576
+              ``clk_reg``, ``rst_reg_n``
+South  M5     ``ldret_out``                    288   as ``ldret_in``   0.576
+=====  =====  ===============================  ====  ================  =====
+
+Power grid
+~~~~~~~~~~
+
+Rails on M1 and M2 follow the rows, and M7 straps lift them to a mesh on
+M8 and M9, because a rail under a parallel M8 strap of the other supply
+has no way up. M5 straps over each macro reach its M4 supply pins and join
+the M8 mesh. ``VDD`` and ``VSS`` are pins on the M9 straps. A pitch is
+between straps of one supply, and the two supplies alternate. The
+sign-off drop analysis holds the grid to 3% static drop per rail.
+
+=====  ==============  =====  =====  ==================================
+Layer  Use             Width  Pitch  First strap centre (um)
+=====  ==============  =====  =====  ==================================
+M1/M2  rails           0.018  row
+M5     macro straps    0.12   2.88   over each macro
+M7     rails to mesh   0.544  10.8   2.7 inside the west core edge
+M8     mesh            1.6    21.6   5.4 below the north edge
+M9     mesh, pins      1.6    21.6   5.4 inside the west core edge
+=====  ==============  =====  =====  ==================================
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` enters at the middle of the north edge and ``clk_reg`` on the
+south edge. Each has its own tree, with a ``BUFx16f_ASAP7_75t_L`` root,
+LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers and a skew bound of 30 ps.
+Clock wires are estimated on M5 until routing.
+
+The 28 SRAM clock pins are taken off ``clk_core`` before the tree is
+built, because the tree builder would give them a tree of their own,
+clocked well ahead of the registers. Each then gets a ``BUFx4`` beside the
+pin, fed from the nearest register-tree net that no clock gate can stop,
+and moved up the tree one level a round until the pin arrives at SS at
+least 40 ps ahead of the registers' mean. It keeps the net that came
+nearest, with lateness weighed three times as much as earliness, because a
+late SRAM clock costs hold buffers on every SRAM input.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing
+takes 30% off the capacity of each layer (adjustment 0.3), which run 008
+chose because at 0.1 the count of crowded places looked clean while 3.7%
+of the die was beyond what detailed routing can fill. The flow stops
+before detailed routing only where the router's own check finds such
+places.
+
+Narrow revision
+~~~~~~~~~~~~~~~
+
+The narrow revision (``REV=narrow``) runs the same netlist through the same
+scripts, and only its south edge moves. Every macro, every west, east and
+north pin and every M8 strap keeps its distance from the north-west corner,
+and the south pins keep their x positions and order. The strip is an even
+number of rows, so the remaining rows keep their orientation and rail
+supplies. The core below the lowest macros shrinks from 58.32 um to
+43.20 um in height.

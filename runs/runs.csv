@@ -17,3 +17,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 009,2026-12-20,505dd04+work tree,final,19.7,0.0,11.3,1678,0,114540,34827,hold repair on extracted routes and fill inside the pin strips; not signed off
 010,2026-12-20,2bcd434,sign-off (partial),26.0,0.0,1.4,,,114020,34785,remaining checks of 008's sign-off; structure passes with the unread inputs listed; lvs wells and rst_reg_n buffer open; rtl routing drc ir clocks sdc constrained exceptions not judged in time
 011,2026-12-20,4428d10+work tree,final,34.6,0.0,9.7,1486,0,87812,34707,tag unit rewritten so that the mutant check's Yosys read is fast and its written RTL passes the testbench; flow's extracted timing; not signed off
+012,2026-12-20,9eb52c7+work tree,final,46.4,0.0,9.4,1380,0,87812,34699,first narrow revision; 15.12 um strip; pin comparison 0 moved; flow's extracted timing
+013,2026-12-20,61d63be,final,39.2,0.0,9.4,1159,0,87812,34704,base and narrow from one netlist; reset port buffers kept; narrow results equal run 012; whole sign-off of the base in build/signoff/kloof_tl1-base
