@@ -163,6 +163,96 @@ package kloof_tl1_tb_pkg;
     return (int'(list.count) + 3) / 4;
   endfunction
 
+  // bit t set when texel t is the first texel of its line
+  function automatic logic [15:0] first_texels(quad_t quad);
+    /* verilator no_inline_task */
+    logic [35:0] line [16];
+    logic [39:0] place;
+    logic [15:0] first;
+    for (int t = 0; t < 16; t++) begin
+      place = texel_place(quad.desc, corner_u(quad, t), corner_v(quad, t));
+      line[t] = place[39:4];
+      first[t] = 1'b1;
+      for (int i = 0; i < t; i++)
+        if (line[i] == line[t])
+          first[t] = 1'b0;
+    end
+    return first;
+  endfunction
+
+  // Texel pairs that are the only two texels left needing different words
+  // of one bank: bit t(t-1)/2+u for texels t > u, in bits 119:0 before the
+  // first bank read and in bits 239:120 after a later one. Each read takes,
+  // in every bank, the word of the lowest-numbered texel still waiting.
+  function automatic logic [239:0] lone_clashes(quad_t quad);
+    /* verilator no_inline_task */
+    logic [39:0]  place;
+    logic [5:0]   set;
+    logic [3:0]   bank [16];
+    logic [38:0]  word [16];
+    logic [15:0]  left;
+    logic [15:0]  served;
+    logic [239:0] result;
+    int           clashes;
+    int           pair;
+    int           read;
+    int           lead;
+    for (int t = 0; t < 16; t++) begin
+      place = texel_place(quad.desc, corner_u(quad, t), corner_v(quad, t));
+      set = set_of(layout_of(quad.desc), place[39:4]);
+      bank[t] = {set[0], 3'(place[3:1] + {set[2:1], 1'b0})};
+      word[t] = {place[39:4], place[3:1]};
+    end
+    result = '0;
+    left = 16'hFFFF;
+    read = 0;
+    while (left != 16'd0) begin
+      // pairs left in conflict
+      clashes = 0;
+      pair = 0;
+      for (int t = 1; t < 16; t++)
+        for (int u = 0; u < t; u++)
+          if (left[t] && left[u] && bank[t] == bank[u] && word[t] != word[u]) begin
+            clashes++;
+            pair = t * (t - 1) / 2 + u;
+          end
+      if (clashes == 1)
+        result[(read > 0 ? 120 : 0) + pair] = 1'b1;
+
+      // one read of every bank
+      served = '0;
+      for (int t = 0; t < 16; t++) begin
+        lead = t;
+        for (int u = t - 1; u >= 0; u--)
+          if (left[u] && bank[u] == bank[t])
+            lead = u;
+        served[t] = left[t] && word[lead] == word[t];
+      end
+      left = left & ~served;
+      read++;
+    end
+    return result;
+  endfunction
+
+  // tree PLRU of one set: node 0 is the root, nodes 1 and 2 the halves and
+  // nodes 3 to 6 the pairs, and a node of 1 points at its upper side
+  function automatic logic [6:0] plru_touch(logic [6:0] state, int way);
+    logic [2:0] w;
+    w = 3'(way);
+    state[0] = ~w[2];
+    state[1 + int'(w[2])] = ~w[1];
+    state[3 + int'(w[2:1])] = ~w[0];
+    return state;
+  endfunction
+
+  function automatic int plru_victim(logic [6:0] state);
+    logic [2:0] w;
+    w[2] = state[0];
+    w[1] = state[1 + int'(w[2])];
+    w[0] = state[3 + int'(w[2:1])];
+    return int'(w);
+  endfunction
+
   // xorshift step on the caller's own state
   function automatic logic [31:0] next_random(inout logic [63:0] state);
     /* verilator no_inline_task */
@@ -1231,6 +1321,146 @@ module kloof_tl1_tb;
     return make_quad(desc, u[0], v[0], u[1], v[1], u[2], v[2], u[3], v[3]);
   endfunction
 
+  // A random quad for the group sweep: each pixel at a line or tile edge or
+  // not, and often next to an earlier pixel, on a small pitch.
+  function automatic quad_t edge_quad();
+    logic [63:0] desc;
+    logic [1:0]  code;
+    logic [35:0] base;
+    int          u [4];
+    int          v [4];
+    int          pitch;
+    int          width;
+    int          near;
+    case (test_random(7))
+      0: pitch = 1;
+      1: pitch = 2;
+      2: pitch = 3;
+      3: pitch = 5;
+      4: pitch = 8;
+      5: pitch = 13;
+      default: pitch = 100;
+    endcase
+    code = 2'(test_random(4));
+    base = 36'(test_random64());
+    desc = make_desc(code, base, 14'(pitch));
+    width = layout_of(desc) == LINEAR ? 16 : 4;
+    for (int p = 0; p < 4; p++) begin
+      if (p > 0 && test_random(3) != 0) begin
+        near = test_random(p);
+        u[p] = u[near] + test_random(3) - 1;
+        v[p] = v[near] + test_random(3) - 1;
+      end else begin
+        u[p] = width * test_random(4);
+        if (test_random(2) == 0)
+          u[p] = u[p] + width - 1;
+        else
+          u[p] = u[p] + test_random(width);
+        if (test_random(2) == 0)
+          v[p] = 4 * test_random(4) + 3;
+        else
+          v[p] = test_random(16);
+      end
+    end
+    return make_quad(desc, u[0], v[0], u[1], v[1], u[2], v[2], u[3], v[3]);
+  endfunction
+
+  // A random quad on a texture whose rows of lines share bank rotations,
+  // so that three or more lines often meet in one bank.
+  function automatic quad_t crowded_quad();
+    logic [63:0] desc;
+    logic [35:0] base;
+    int          pitch;
+    int          u_range;
+    int          v_range;
+    int          kind;
+    kind = test_random(4);
+    base = 36'(test_random64());
+    pitch = 8 + 8 * test_random(4);
+    case (kind)
+      0, 1: begin
+        desc = make_desc(LINEAR, base, 14'(pitch));
+        u_range = test_random(2) == 0 ? 8 : 15;
+        v_range = test_random(2) == 0 ? 4 : 6;
+      end
+      2: begin
+        desc = make_desc(TILED, base, 14'(pitch));
+        u_range = 8;
+        v_range = 12;
+      end
+      default: begin
+        desc = make_desc(MORTON, base & ~36'hF, 14'd0);
+        u_range = 12;
+        v_range = 12;
+      end
+    endcase
+    return random_quad(desc, 0, u_range, 0, v_range);
+  endfunction
+
+  // send hits on the set that leave way `target` as its victim, and update
+  // the set's expected state
+  task automatic steer_victim(logic [1:0] layout, logic [35:0] lines [8], int target,
+                              inout logic [6:0] state);
+    int          touches [$];
+    logic [6:0]  trial;
+    int          way;
+    int          length;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      touches.delete();
+      trial = state;
+      length = 1 + test_random(10);
+      for (int i = 0; i < length; i++) begin
+        way = test_random(8);
+        touches.push_back(way);
+        trial = plru_touch(trial, way);
+      end
+      if (plru_victim(trial) == target)
+        break;
+    end
+    if (plru_victim(trial) != target)
+      fail("bench setup: no touches found for the wanted victim");
+    foreach (touches[i])
+      send(one_line_quad(layout, lines[touches[i]]));
+    state = trial;
+  endtask
+
+  // Every line of the set must hit, with no line request, and then the
+  // evicted line must miss exactly once.
+  task automatic probe_set(logic [1:0] layout, logic [35:0] lines [8], logic [35:0] evicted,
+                           int victim, string what);
+    int requests_before [8];
+    int evicted_before;
+    int order [8];
+    int swap;
+    int other;
+    for (int a = 0; a < 8; a++) begin
+      requests_before[a] = requests_for(lines[a]);
+      order[a] = a;
+    end
+    evicted_before = requests_for(evicted);
+
+    // shuffle the probe order
+    for (int a = 7; a > 0; a--) begin
+      other = test_random(a + 1);
+      swap = order[a];
+      order[a] = order[other];
+      order[other] = swap;
+    end
+    for (int a = 0; a < 8; a++)
+      send(one_line_quad(layout, lines[order[a]]));
+    wait_idle(what);
+    for (int a = 0; a < 8; a++)
+      if (requests_for(lines[a]) != requests_before[a])
+        fail($sformatf("%s: the line in way %0d missed, but way %0d was the PLRU victim",
+                       what, a, victim));
+
+    send(one_line_quad(layout, evicted));
+    wait_idle(what);
+    if (requests_for(evicted) != evicted_before + 1)
+      fail($sformatf("%s: the line evicted from way %0d made %0d line requests, expected 1",
+                     what, victim, requests_for(evicted) - evicted_before));
+  endtask
+
   // fill eight lines of one set into ways 0 to 7 of a cache left empty by
   // an invalidate, then let the in-use bits clear
   task automatic fill_set(logic [1:0] layout, int set, output logic [35:0] lines [8]);
@@ -1466,6 +1696,12 @@ module kloof_tl1_tb;
     int          edge_pct;
     quad_t       quad;
     int          seen [4][17];
+    bit          pattern_seen [logic [20:0]];
+    logic [20:0] pattern;
+    logic [239:0] lone;
+    logic [239:0] covered;
+    int          kept;
+    int          pairs;
 
     set_traffic(100, 0, 90, 5, 4, 40, 10);
     for (int c = 0; c < 4; c++)
@@ -1535,6 +1771,42 @@ module kloof_tl1_tb;
         counts = {counts, $sformatf(" %0d", seen[code][n])};
       note($sformatf("layout code %0d, quads by line count 1..16:%s", code, counts));
     end
+
+    // Each quad goes once and differs from the one before, so that a lane
+    // left unwritten cannot show the right texel by chance.
+    note("lookup groups over new patterns of first texels");
+    kept = 0;
+    for (int i = 0; i < 3000 && kept < 200; i++) begin
+      quad = edge_quad();
+      lines = int'(quad_lines(quad).count);
+      pattern = {5'(lines), first_texels(quad)};
+      if (lines >= 3 && lines <= 9 && !pattern_seen.exists(pattern)) begin
+        pattern_seen[pattern] = 1'b1;
+        send(quad);
+        kept++;
+      end
+    end
+    wait_idle("group patterns", 20000);
+    note($sformatf("%0d quads of 3 to 9 lines, each with a new pattern of first texels", kept));
+
+    note("the last two texels in conflict in one bank");
+    covered = '0;
+    kept = 0;
+    for (int i = 0; i < 4000; i++) begin
+      quad = crowded_quad();
+      lone = lone_clashes(quad);
+      if ((lone & ~covered) != '0) begin
+        covered = covered | lone;
+        send(quad);
+        kept++;
+      end
+    end
+    wait_idle("bank conflicts", 20000);
+    pairs = $countones(covered[239:120]);
+    note($sformatf("%0d quads leave %0d texel pairs as the only conflict before the first read and %0d after a later one",
+                   kept, $countones(covered[119:0]), pairs));
+    if (pairs < 40)
+      fail($sformatf("bench setup: only %0d texel pairs reached as the last conflict", pairs));
   endtask
 
   task automatic test_misses();
@@ -1545,7 +1817,31 @@ module kloof_tl1_tb;
     logic [35:0] new_second;
     logic [35:0] ways [8];
     logic [35:0] pool [16];
+    logic [35:0] low_ways [8];
+    logic [35:0] high_ways [8];
+    logic [35:0] evicted;
+    logic [35:0] low_evicted;
+    logic [35:0] base;
+    logic [6:0]  state;
+    logic [6:0]  low_state;
+    logic [6:0]  high_state;
+    int          set;
+    int          low_set;
+    int          high_set;
+    int          target;
+    int          low_target;
+    int          high_target;
     int          returned_before;
+    int          requests_before;
+    int          swap;
+    quad_t       pair_quad;
+    line_list_t  pair_lines;
+    logic [35:0] set_lines [64][8];
+    logic [6:0]  set_states [64];
+    logic [35:0] newcomers [64];
+    int          newcomer_requests [64];
+    int          victim_plan [64][16];
+    int          set_order [64];
 
     set_quiet_traffic();
     invalidate_cache();
@@ -1632,6 +1928,125 @@ module kloof_tl1_tb;
       send(one_line_quad(test_random(2) == 0 ? TILED : MORTON, line_a));
     end
     wait_idle("racing fills 2");
+
+    // A fill of an empty set takes ways 0 to 7 in order and touches every
+    // node of the tree, so each set's PLRU state is known from then on. Each
+    // round steers every set to a planned victim with hits, lets the in-use
+    // bits clear, and sends one miss per set; the next round's miss is the
+    // line that this one evicted, so it must make a line request again.
+    note("tree PLRU victims in every set");
+    set_quiet_traffic();
+    invalidate_cache();
+    for (int s = 0; s < 64; s++)
+      for (int w = 0; w < 8; w++) begin
+        set_lines[s][w] = fresh_line(TILED, s);
+        send(one_line_quad(TILED, set_lines[s][w]));
+      end
+    wait_idle("PLRU fill", 20000);
+    wait_cycles(16);
+    for (int s = 0; s < 64; s++) begin
+      set_states[s] = '0;
+      for (int w = 0; w < 8; w++)
+        set_states[s] = plru_touch(set_states[s], w);
+
+      // every way twice, in a random order
+      for (int r = 0; r < 16; r++)
+        victim_plan[s][r] = r % 8;
+      for (int r = 15; r > 0; r--) begin
+        target = test_random(r + 1);
+        swap = victim_plan[s][r];
+        victim_plan[s][r] = victim_plan[s][target];
+        victim_plan[s][target] = swap;
+      end
+      newcomers[s] = fresh_line(TILED, s);
+      set_order[s] = s;
+    end
+    for (int round = 0; round < 16; round++) begin
+      requests_before = l2_requests;
+      for (int s = 0; s < 64; s++) begin
+        ways = set_lines[s];
+        state = set_states[s];
+        steer_victim(TILED, ways, victim_plan[s][round], state);
+        set_states[s] = state;
+      end
+      wait_idle("PLRU hits", 20000);
+      wait_cycles(16);
+      if (l2_requests != requests_before)
+        fail($sformatf("PLRU round %0d: %0d line requests for hits on resident lines",
+                       round, l2_requests - requests_before));
+
+      // misses in a new order of sets each round
+      for (int s = 63; s > 0; s--) begin
+        target = test_random(s + 1);
+        swap = set_order[s];
+        set_order[s] = set_order[target];
+        set_order[target] = swap;
+      end
+      for (int i = 0; i < 64; i++) begin
+        set = set_order[i];
+        newcomer_requests[set] = requests_for(newcomers[set]);
+        send(one_line_quad(TILED, newcomers[set]));
+      end
+      wait_idle("PLRU misses", 20000);
+      wait_cycles(16);
+      for (int s = 0; s < 64; s++) begin
+        target = victim_plan[s][round];
+        if (requests_for(newcomers[s]) != newcomer_requests[s] + 1)
+          fail($sformatf("PLRU round %0d, set %0d: the line %s made %0d line requests, expected 1",
+                         round, s, round == 0 ? "new to the set" : "evicted in the last round",
+                         requests_for(newcomers[s]) - newcomer_requests[s]));
+        evicted = set_lines[s][target];
+        set_lines[s][target] = newcomers[s];
+        set_states[s] = plru_touch(set_states[s], target);
+        newcomers[s] = evicted;
+      end
+    end
+    for (int s = 0; s < 64; s++) begin
+      newcomer_requests[s] = requests_for(newcomers[s]);
+      send(one_line_quad(TILED, newcomers[s]));
+    end
+    wait_idle("PLRU last misses", 20000);
+    for (int s = 0; s < 64; s++)
+      if (requests_for(newcomers[s]) != newcomer_requests[s] + 1)
+        fail($sformatf("PLRU set %0d: the line evicted from way %0d in the last round hit",
+                       s, victim_plan[s][15]));
+
+    note("two misses of one group replace in their own sets");
+    invalidate_cache();
+    base = fresh_line(LINEAR, -1);
+    while (used_lines.exists(base + 36'd1))
+      base = fresh_line(LINEAR, -1);
+    used_lines[base + 36'd1] = 1'b1;
+    low_set = int'(set_of(LINEAR, base));
+    high_set = int'(set_of(LINEAR, base + 36'd1));
+    fill_set(LINEAR, low_set, low_ways);
+    fill_set(LINEAR, high_set, high_ways);
+    low_state = '0;
+    for (int w = 0; w < 8; w++)
+      low_state = plru_touch(low_state, w);
+    high_state = low_state;
+    low_target = test_random(8);
+    high_target = (low_target + 1 + int'(test_random(7))) % 8;
+    steer_victim(LINEAR, low_ways, low_target, low_state);
+    steer_victim(LINEAR, high_ways, high_target, high_state);
+    wait_idle("PLRU hits in two sets");
+    wait_cycles(16);
+
+    // pitch 0 keeps every row in line base + u / 16
+    pair_quad = random_quad(make_desc(LINEAR, base, 14'd0), 16, 15, 0, 8);
+    pair_quad.u[14:0] = 15'(test_random(15));
+    pair_lines = quad_lines(pair_quad);
+    if (pair_lines.count != 5'd2 || pair_lines.key[0][35:0] != base || pair_lines.key[1][35:0] != base + 36'd1)
+      fail("bench built a two-line quad with the wrong lines");
+    send(pair_quad);
+    wait_idle("two misses in one group");
+    wait_cycles(16);
+    low_evicted = low_ways[low_target];
+    low_ways[low_target] = base;
+    evicted = high_ways[high_target];
+    high_ways[high_target] = base + 36'd1;
+    probe_set(LINEAR, low_ways, low_evicted, low_target, $sformatf("first lookup, set %0d", low_set));
+    probe_set(LINEAR, high_ways, evicted, high_target, $sformatf("second lookup, set %0d", high_set));
   endtask
 
   task automatic test_epochs();
