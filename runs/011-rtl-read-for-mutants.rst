@@ -78,7 +78,7 @@ The flow from synthesis to GDS was run on the new RTL (run 011 in
    :header-rows: 1
 
    * - Figure
-     - Run 008 RTL (rebuilt this session)
+     - Frozen RTL, same flow
      - Run 011 RTL
    * - Synthesized cells
      - 86,756

@@ -25,7 +25,7 @@ step() {
 }
 
 mkdir -p build/ci
-step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,coverage --out build/signoff-ci
+step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 step model-tests python3 -m pytest -q tests/test_model.py
 step synth make synth REV=$rev
 step floorplan make floorplan REV=$rev
@@ -35,6 +35,7 @@ step signoff-early make signoff-early REV=$rev
 step equiv make equiv REV=$rev
 step check-floorplan make check-floorplan REV=$rev
 step check-floorplan-cases bash scripts/test_check_floorplan.sh "$build" "$rev"
+step compare-pins-cases make compare-pins-faults
 
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
