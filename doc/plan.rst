@@ -700,9 +700,15 @@ Power grid
 Rails on M1 and M2 follow the rows, and M7 straps lift them to a mesh on
 M8 and M9, because a rail under a parallel M8 strap of the other supply
 has no way up. M5 straps over each macro reach its M4 supply pins and join
-the M8 mesh. ``VDD`` and ``VSS`` are pins on the M9 straps. A pitch is
-between straps of one supply, and the two supplies alternate. The
-sign-off drop analysis holds the grid to 3% static drop per rail.
+the M8 mesh through stacked vias. Each stack is split into single cuts
+0.312 um apart on M6 and M7, because a stack as wide as the M8 strap
+leaves M6 pads taller than the 0.64 um that M6 allows, and M7 pads too
+narrow to enclose their cuts. ``VDD`` and ``VSS`` are pins on the M9
+straps. A pitch is between straps of one supply, and the two supplies
+alternate. The sign-off drop analysis holds the grid to 3% static drop
+per rail. The mesh pitch of 10.8 um was set after run 015, in which the
+FIFO macros, which draw their 2 mW each from a column 8.4 um wide, saw
+4.3% on VDD over M8 straps 21.6 um apart.
 
 =====  ==============  =====  =====  ==================================
 Layer  Use             Width  Pitch  First strap centre (um)
@@ -710,8 +716,8 @@ Layer  Use             Width  Pitch  First strap centre (um)
 M1/M2  rails           0.018  row
 M5     macro straps    0.12   2.88   over each macro
 M7     rails to mesh   0.544  10.8   2.7 inside the west core edge
-M8     mesh            1.6    21.6   5.4 below the north edge
-M9     mesh, pins      1.6    21.6   5.4 inside the west core edge
+M8     mesh            1.6    10.8   5.4 below the north edge
+M9     mesh, pins      1.6    10.8   5.4 inside the west core edge
 =====  ==============  =====  =====  ==================================
 
 Clock trees

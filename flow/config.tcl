@@ -74,7 +74,7 @@ set rail_width 0.018
 set macro_strap_width 0.12
 set macro_strap_pitch 2.88
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set mesh_offset 5.4
 set riser_width 0.544
 set riser_pitch 10.8

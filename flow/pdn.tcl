@@ -37,7 +37,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64
   -orient {R0 MY} -halo {0.27 0.27 0.27 0.27}
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.312 M7 0.312}
 
 pdngen
 
