@@ -19,3 +19,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 011,2026-12-20,4428d10+work tree,final,34.6,0.0,9.7,1486,0,87812,34707,tag unit rewritten so that the mutant check's Yosys read is fast and its written RTL passes the testbench; flow's extracted timing; not signed off
 012,2026-12-20,9eb52c7+work tree,final,46.4,0.0,9.4,1380,0,87812,34699,first narrow revision; 15.12 um strip; pin comparison 0 moved; flow's extracted timing
 013,2026-12-20,61d63be,final,39.2,0.0,9.4,1159,0,87812,34704,base and narrow from one netlist; reset port buffers kept; narrow results equal run 012; whole sign-off of the base in build/signoff/kloof_tl1-base
+015,2026-12-20,61d63be,sign-off (stopped),,,,,72,113576,34704,whole sign-off of run 013 base; ir 4.28% VDD and 4.00% VSS at the FIFO macros; drc M6.W.2 58 and V7.M7.EN.1 14 in the macro via stacks; audits and clocks not finished
+017,2026-12-20,cfb8cd9,final,40.0,0.0,9.1,1744,0,87812,34852,mesh pitch 10.8 um and single-cut macro via stacks; narrow revision of the same commit +35.5 ps setup and +6.4 ps hold; pins 0 moved
