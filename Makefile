@@ -109,10 +109,12 @@ gds: final
 	@tail -n 3 $(BUILD)/final/gds.log
 
 # Whole sign-off of the final layout, then the project's own checks of it
+# A whole run took 87 minutes at twelve cores (runs/018), 58 of them in the one-core constraint audit
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(REV)
+SIGNOFF_JOBS ?= 12
 SIGNOFF_CHECKS ?= $(MAKE) project-checks REV=$(REV)
 signoff: gds
-	$(SIGNOFF) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(if $(SIGNOFF_CHECKS),$(SIGNOFF_CHECKS))
 
 # Hand-off views of the final layout, with each corner's timing model written in a session of
