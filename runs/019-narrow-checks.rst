@@ -32,9 +32,12 @@ Results at landing:
    PASS  corners      11 of 11 items passed, 3675 s
    PASS  power        4 of 4 items passed, 3762 s
    PASS  macros       15 of 15 items passed, 4283 s
+   PASS  routing      6 of 6 items passed, 4640 s
+   PASS  ir           2 of 2 items passed, 4854 s
 
-Routing, drop and gate-level simulation had not finished when the run was
-stopped for landing.
+The drop is 2.42% on VDD and 2.89% on VSS, as in the base revision, since
+the FIFO column that sets it lies far from the moved edge. Gate-level
+simulation had not finished when the run was stopped for landing.
 
 Every other check of the narrow revision stands in ``signoff/pending`` as
 not judged. The revision is not signed off.

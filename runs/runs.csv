@@ -22,4 +22,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 015,2026-12-20,61d63be,sign-off (stopped),,,,,72,113576,34704,whole sign-off of run 013 base; ir 4.28% VDD and 4.00% VSS at the FIFO macros; drc M6.W.2 58 and V7.M7.EN.1 14 in the macro via stacks; audits and clocks not finished
 017,2026-12-20,cfb8cd9,final,40.0,0.0,9.1,1744,0,87812,34852,mesh pitch 10.8 um and single-cut macro via stacks; narrow revision of the same commit +35.5 ps setup and +6.4 ps hold; pins 0 moved
 018,2026-12-20,cfb8cd9,sign-off,48.1,0.0,10.5,,0,115728,34852,whole sign-off of run 017 base; 27 checks pass; clocks fail on port skew (74.6 ps at SS; limit 47.15) and record has no row; SIGNOFF FAIL
-019,2026-12-20,cfb8cd9,sign-off (partial),,,,,,,34579,layout checks of run 017 narrow at two cores; 12 checks pass; routing ir gatesim unfinished at landing; no whole run
+019,2026-12-20,cfb8cd9,sign-off (partial),,,,,,,34579,layout checks of run 017 narrow at two cores; 14 checks pass (drop 2.42% and 2.89%); gatesim unfinished at landing; no whole run
