@@ -91,9 +91,14 @@ set clock_wire_layer M5
 set root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_skew 30
+# Port registers of clk_core: bound on their offset from the mean arrival, in ps, at the tree
+# stage (sign-off allows 5% of the period), and the rounds spent on it
+set port_skew_bound 20
+set port_skew_rounds 6
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_lead 40
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_feed BUFx12_ASAP7_75t_L
 set hold_margin 12
 
 # Routing layers

@@ -52,6 +52,122 @@ foreach corner {ss ff} {
   set mean($corner) [mean_clock_arrival clk_core $corner]
   puts [format "cts: clk_core registers' mean arrival %.1f ps at %s" $mean($corner) $corner]
 }
+
+# Registers on clk_core's port paths: the first registers behind its data inputs and the last
+# ones ahead of its data outputs. Clock, reset and register-port pins are left out, since they
+# belong to no clk_core port budget, and so are the scan pins, which the functional mode holds
+# or leaves unread.
+proc port_registers {} {
+  global scan_cells
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[string match clk_* $name] || [string match rst_* $name] || [string match reg_* $name] ||
+        [string match scan_* $name]} continue
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    if {[regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} { lappend names $name }
+  }
+  set block [ord::get_db_block]
+  set registers {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [regsub {_ASAP7.*} [[$inst getMaster] getName] ""] ni $scan_cells} continue
+    lappend registers $inst
+  }
+  return $registers
+}
+
+# The tree buffer that drives an instance's clock pin, or "" where a port, a clock gate or
+# nothing drives it
+proc tree_parent {inst} {
+  global tree_buffers root_buffer
+  set pin [expr {[[$inst getMaster] getName] in [concat $tree_buffers $root_buffer] ? "A" : "CLK"}]
+  set input [$inst findITerm $pin]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set parent [$driver getInst]
+  if {[[$parent getMaster] getName] ni [concat $tree_buffers $root_buffer]} { return "" }
+  return $parent
+}
+
+# Bring the port registers within a bound of the registers' mean arrival
+# The tree builder balances all 16,000 sinks together and, in runs/018, left one branch of 266
+# north-edge input registers 63 to 77 ps late at SS, against a limit of 47 ps (5% of the
+# period). A branch climbs one level when its top buffer moves from its parent's output net to
+# the parent's input net, which takes the parent's delay off every sink below it. Each round,
+# each late port register has the highest buffer above it climb that can do so without taking
+# any port register below it more than the bound early. The best round is kept.
+set ports [port_registers]
+puts "cts: [llength $ports] port registers on clk_core"
+set first_net {}
+set rounds {}
+for {set round 0} {1} {incr round} {
+  set mean(ss) [mean_clock_arrival clk_core ss]
+  array unset lowest
+  set worst 0.0
+  set late {}
+  foreach reg $ports {
+    set arrival [pin_arrival [$reg getName]/CLK ss]
+    if {$arrival eq ""} { error "cts: no clk_core arrival at [$reg getName]/CLK" }
+    set offset [expr {$arrival - $mean(ss)}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset > $port_skew_bound} { lappend late $reg }
+    for {set inst [tree_parent $reg]} {$inst ne ""} {set inst [tree_parent $inst]} {
+      set key [$inst getName]
+      if {![info exists lowest($key)] || $offset < $lowest($key)} { set lowest($key) $offset }
+    }
+  }
+  set state {}
+  dict for {name net} $first_net {
+    dict set state $name [[[[$block findInst $name] findITerm A] getNet] getName]
+  }
+  lappend rounds [list $worst $state]
+  puts [format "cts: round %d, port registers within %.1f ps of the mean arrival %.1f ps at ss, %d more than %.0f ps late" \
+    $round $worst $mean(ss) [llength $late] $port_skew_bound]
+  if {![llength $late] || $round == $port_skew_rounds} break
+  array unset climbs
+  foreach reg $late {
+    set choice {}
+    for {set inst [tree_parent $reg]} {$inst ne ""} {set inst [tree_parent $inst]} {
+      set parent [tree_parent $inst]
+      if {$parent eq ""} break
+      set above [[$parent findITerm A] getNet]
+      if {[llength [$above getBTerms]]} break
+      set gain [expr {[pin_arrival [$parent getName]/Y ss] - [pin_arrival [$parent getName]/A ss]}]
+      if {$lowest([$inst getName]) - $gain >= -$port_skew_bound} { set choice [list [$inst getName] $above] }
+    }
+    if {[llength $choice]} { set climbs([lindex $choice 0]) [lindex $choice 1] }
+  }
+  if {![array size climbs]} break
+  foreach name [lsort [array names climbs]] {
+    set input [[$block findInst $name] findITerm A]
+    if {![dict exists $first_net $name]} { dict set first_net $name [[$input getNet] getName] }
+    $input disconnect
+    $input connect $climbs($name)
+  }
+  estimate_parasitics -placement
+  puts "cts: [array size climbs] tree buffers climbed one level"
+}
+# Keep the round whose worst port register lay nearest the mean
+set kept [lindex [lsort -real -index 0 $rounds] 0]
+dict for {name net} $first_net {
+  set want [expr {[dict exists [lindex $kept 1] $name] ? [dict get [lindex $kept 1] $name] : $net}]
+  set input [[$block findInst $name] findITerm A]
+  if {[[$input getNet] getName] eq $want} continue
+  $input disconnect
+  $input connect [$block findNet $want]
+}
+estimate_parasitics -placement
+set mean(ss) [mean_clock_arrival clk_core ss]
+set mean(ff) [mean_clock_arrival clk_core ff]
+puts [format "cts: kept port registers within %.1f ps of the mean; mean arrival %.1f ps at ss, %.1f ps at ff" \
+  [lindex $kept 0] $mean(ss) $mean(ff)]
+
 set target [expr {$mean(ss) - $macro_clock_lead}]
 
 # Tell whether a tree buffer is fed from the clk_core port through buffers alone
@@ -105,25 +221,42 @@ proc location {iterm} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-# Hang each SRAM clock pin through a buffer of its own beside the pin on the nearest tree net
+# Hang each SRAM clock pin through a buffer of its own beside the pin, fed by a stronger buffer
+# beside the driver of the nearest tree net
+# The feed buffer carries the long wire to the SRAM, so that the tree net sees only a short
+# stub. With the wire on the tree net itself, run 017's upper nets slowed by up to 90 ps and
+# left every register below them late (runs/018: the north port registers, 63 to 77 ps).
+proc place_beside_driver {inst net} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 set buffer_master [$db findMaster $macro_clock_buffer]
+set feed_master [$db findMaster $macro_clock_feed]
 set hung {}
 foreach entry $detached {
   lassign $entry name pin
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   lassign [location $iterm] x y
-  set tap [nearest_tap $x $y]
-  set buffer [odb::dbInst_create $block $buffer_master clkmacro_${pin}_[llength $hung]]
+  set tap [$block findNet [nearest_tap $x $y]]
+  set index [llength $hung]
+  set buffer [odb::dbInst_create $block $buffer_master clkmacro_${pin}_$index]
   set side [expr {[$inst getOrient] eq "MY" ? 2.0 : -3.0}]
   $buffer setLocation [ord::microns_to_dbu [expr {$x + $side}]] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block [$buffer getName]_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $tap]
+  set feed [odb::dbInst_create $block $feed_master clkfeed_${pin}_$index]
+  place_beside_driver $feed $tap
+  set feed_net [odb::dbNet_create $block [$feed getName]_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $tap
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend hung [list $name $pin $buffer]
+  lappend hung [list $name $pin $feed]
 }
 global_connect
 detailed_placement
@@ -150,6 +283,7 @@ for {set round 1} {$round <= 8} {incr round} {
     if {[llength [$parent getBTerms]]} continue
     $input disconnect
     $input connect $parent
+    place_beside_driver $buffer $parent
     incr moved
   }
   estimate_parasitics -placement
@@ -164,8 +298,20 @@ foreach entry $hung {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [$block findNet $tap]
+  place_beside_driver $buffer [$block findNet $tap]
 }
+detailed_placement
 estimate_parasitics -placement
+
+# Report how far the port registers lie from the registers' mean once the SRAM clocks hang
+set mean(ss) [mean_clock_arrival clk_core ss]
+set mean(ff) [mean_clock_arrival clk_core ff]
+set worst 0.0
+foreach reg $ports {
+  set worst [expr {max($worst, abs([pin_arrival [$reg getName]/CLK ss] - $mean(ss)))}]
+}
+puts [format "cts: with the SRAM clocks hung, port registers within %.1f ps of the mean arrival %.1f ps at ss" \
+  $worst $mean(ss)]
 
 # Report the SRAM clock arrivals against the registers' mean
 file mkdir $build/cts
