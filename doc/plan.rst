@@ -731,11 +731,23 @@ Clock wires are estimated on M5 until routing.
 The 28 SRAM clock pins are taken off ``clk_core`` before the tree is
 built, because the tree builder would give them a tree of their own,
 clocked well ahead of the registers. Each then gets a ``BUFx4`` beside the
-pin, fed from the nearest register-tree net that no clock gate can stop,
-and moved up the tree one level a round until the pin arrives at SS at
-least 40 ps ahead of the registers' mean. It keeps the net that came
-nearest, with lateness weighed three times as much as earliness, because a
-late SRAM clock costs hold buffers on every SRAM input.
+pin, fed by a ``BUFx12`` beside the driver of the nearest register-tree net
+that no clock gate can stop, so that the long wire to the SRAM hangs on
+the feed buffer and not on the tree net. The feed buffer moves up the tree
+one level a round until the pin arrives at SS at least 40 ps ahead of the
+registers' mean. It keeps the net that came nearest, with lateness weighed
+three times as much as earliness, because a late SRAM clock costs hold
+buffers on every SRAM input.
+
+The registers on ``clk_core``'s port paths (the first behind each data
+input and the last ahead of each data output, about 1,800) must lie within
+5% of the period (47 ps) of the registers' mean arrival at every corner,
+since the port budgets count from that mean. Right after the tree is
+built, a branch whose port registers are all more than 20 ps late climbs
+one level: its top buffer moves from its parent's output net to the
+parent's input net, as far as no port register below it comes out more
+than 20 ps early. The tree stage reports the worst offset before and
+after the SRAM clocks hang.
 
 Routing
 ~~~~~~~
