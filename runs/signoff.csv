@@ -1,0 +1,16 @@
+name,figure,value
+kloof_tl1-base,bench_hit_latency_cycles,13
+kloof_tl1-base,bench_hit_quads_per_kcycle,1000
+kloof_tl1-base,cell_area_um2,16142.2
+kloof_tl1-base,core_area_um2,69816
+kloof_tl1-base,die_area_um2,72260.8
+kloof_tl1-base,excepted_endpoints,192
+kloof_tl1-base,exceptions,14
+kloof_tl1-base,hold_slack_ns,0.01045
+kloof_tl1-base,max_delays_ns,0.943
+kloof_tl1-base,period_ns,0.943
+kloof_tl1-base,power_mw,199.963
+kloof_tl1-base,setup_slack_ns,0.021959
+kloof_tl1-base,synth_cells,87812
+kloof_tl1-base,timed_endpoints,71878
+kloof_tl1-base,wire_length_um,1.22526e+06
