@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 020,2026-12-20,3d7cef4,final,17.9,0.0,10.6,1238,0,87812,34826,SRAM clock feed buffers and port-register step; port registers -17.5 to +25.6 ps from the mean at SS (run 017: +76.1); narrow revision of the same commit +25.7 ps setup, +7.3 ps hold, 1374 crowded gcells, port registers within 13.4 ps
 021,2026-12-20,3d7cef4,sign-off,22.0,0.0,10.5,,0,114094,34826,whole sign-off of run 020 base with --record; every item passes; clocks and record fail only on stale pending rows; port skew 22.6 ps at SS (limit 47.15); SIGNOFF FAIL
 022,2026-12-20,3d7cef4,sign-off,22.0,0.0,10.5,,0,114094,34826,whole sign-off of run 020 base with the pending list empty; 29 checks pass; SIGNOFF PASS
+023,2026-12-20,3d7cef4,sign-off,26.1,0.0,4.5,,0,111735,34497,whole sign-off of run 020 narrow; 28 checks pass; record has no row for kloof_tl1-narrow yet; SIGNOFF FAIL
