@@ -109,7 +109,7 @@ gds: final
 	@tail -n 3 $(BUILD)/final/gds.log
 
 # Whole sign-off of the final layout, then the project's own checks of it
-# A whole run took 87 minutes at twelve cores (runs/018), 58 of them in the one-core constraint audit
+# A whole run took 81 minutes at twelve cores (runs/022); the one-core constraint audit ended 38 minutes after the rest
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(REV)
 SIGNOFF_JOBS ?= 12
 SIGNOFF_CHECKS ?= $(MAKE) project-checks REV=$(REV)

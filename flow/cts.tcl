@@ -96,9 +96,10 @@ proc tree_parent {inst} {
 }
 
 # Bring the port registers within a bound of the registers' mean arrival
-# The tree builder balances all 16,000 sinks together and, in runs/018, left one branch of 266
-# north-edge input registers 63 to 77 ps late at SS, against a limit of 47 ps (5% of the
-# period). A branch climbs one level when its top buffer moves from its parent's output net to
+# Sign-off allows 5% of the period (47 ps). In runs/018 a branch of 266 north-edge input
+# registers came out 63 to 77 ps late at SS; the SRAM clock wires below caused it, and this
+# step guards against a tree that leaves such a branch late on its own.
+# A branch climbs one level when its top buffer moves from its parent's output net to
 # the parent's input net, which takes the parent's delay off every sink below it. Each round,
 # each late port register has the highest buffer above it climb that can do so without taking
 # any port register below it more than the bound early. The best round is kept.

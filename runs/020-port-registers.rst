@@ -81,3 +81,8 @@ sign-off figure within 2 ps. The sign-off of this layout is runs/021.
 The base revision's worst setup path now starts at the ``ldret_in`` inputs
 and ends on ``u_ldret.north``, through ten hold buffers that the input's
 zero minimum delay needs at FF; it still meets by 17.9 ps in the flow.
+
+Repeatability: after a comment in the tree script was corrected, the flow
+was run again from the synthesized netlist in a separate build folder; its
+tree-stage and final DEF files are byte for byte those of run 020
+(SHA-256 of the final DEF ``388e6cfd...5d7a52``).
