@@ -27,3 +27,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 021,2026-12-20,3d7cef4,sign-off,22.0,0.0,10.5,,0,114094,34826,whole sign-off of run 020 base with --record; every item passes; clocks and record fail only on stale pending rows; port skew 22.6 ps at SS (limit 47.15); SIGNOFF FAIL
 022,2026-12-20,3d7cef4,sign-off,22.0,0.0,10.5,,0,114094,34826,whole sign-off of run 020 base with the pending list empty; 29 checks pass; SIGNOFF PASS
 023,2026-12-20,3d7cef4,sign-off,26.1,0.0,4.5,,0,111735,34497,whole sign-off of run 020 narrow; 28 checks pass; record has no row for kloof_tl1-narrow yet; SIGNOFF FAIL
+024,2026-12-20,3d7cef4,sign-off,26.1,0.0,4.5,,0,111735,34497,whole sign-off of run 020 narrow with --record; 28 checks pass; record written and not compared; SIGNOFF PASS

@@ -14,3 +14,18 @@ kloof_tl1-base,setup_slack_ns,0.021959
 kloof_tl1-base,synth_cells,87812
 kloof_tl1-base,timed_endpoints,71878
 kloof_tl1-base,wire_length_um,1.22526e+06
+kloof_tl1-narrow,bench_hit_latency_cycles,13
+kloof_tl1-narrow,bench_hit_quads_per_kcycle,1000
+kloof_tl1-narrow,cell_area_um2,15829
+kloof_tl1-narrow,core_area_um2,64133.3
+kloof_tl1-narrow,die_area_um2,66512.8
+kloof_tl1-narrow,excepted_endpoints,192
+kloof_tl1-narrow,exceptions,14
+kloof_tl1-narrow,hold_slack_ns,0.004545
+kloof_tl1-narrow,max_delays_ns,0.943
+kloof_tl1-narrow,period_ns,0.943
+kloof_tl1-narrow,power_mw,199.26
+kloof_tl1-narrow,setup_slack_ns,0.026134
+kloof_tl1-narrow,synth_cells,87812
+kloof_tl1-narrow,timed_endpoints,71878
+kloof_tl1-narrow,wire_length_um,1.23206e+06
