@@ -87,6 +87,7 @@ that the specification fixes:
 
 The control draw's two survivors (the queue write condition at
 ``kloof_tags.sv:273`` stuck at 1 and ``&slot_done`` at
-``kloof_tags.sv:401`` stuck at 0) were not analysed.
+``kloof_tags.sv:401`` stuck at 0) were not analysed here. They are
+analysed in ``027-mutant-survivors.rst``.
 
 The check now runs in CI with lock, design, bench and coverage.

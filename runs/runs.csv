@@ -28,3 +28,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 022,2026-12-20,3d7cef4,sign-off,22.0,0.0,10.5,,0,114094,34826,whole sign-off of run 020 base with the pending list empty; 29 checks pass; SIGNOFF PASS
 023,2026-12-20,3d7cef4,sign-off,26.1,0.0,4.5,,0,111735,34497,whole sign-off of run 020 narrow; 28 checks pass; record has no row for kloof_tl1-narrow yet; SIGNOFF FAIL
 024,2026-12-20,3d7cef4,sign-off,26.1,0.0,4.5,,0,111735,34497,whole sign-off of run 020 narrow with --record; 28 checks pass; record written and not compared; SIGNOFF PASS
+025,2026-12-20,c52e03e,sign-off,22.0,0.0,10.5,1238,0,114094,34826,make signoff from a clean clone; final DEF identical to run 020 base; 29 checks pass with record compared; project checks pass; SIGNOFF PASS
+026,2026-12-20,c52e03e,sign-off,26.1,0.0,4.5,1374,0,111735,34497,make signoff REV=narrow from the same clone; final DEF identical to run 020 narrow; 29 checks pass with record compared; pins 0 moved; SIGNOFF PASS
+027,2026-12-20,c52e03e,testbench,,,,,,,,hand-made copies of the two control survivors of the mutant check through the twelve testbench runs; last queue entry and placement after the last slot pass; every queue entry fails all 12
