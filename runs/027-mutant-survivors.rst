@@ -56,13 +56,13 @@ time is now excluded from the offer, so its request goes out under another
 identifier.
 
 The interface leaves the choice among free identifiers to the block
-(Kloof-TL1 interface, section "L2 request port"), so the testbench does not check
-it, and the mutant changes nothing else that the specification fixes
-while the in-use bits stay as they were. Whether an epoch can be released
-between the two placements was not examined. If one is, the second
-placement chooses among more free ways, which the specification also
-allows, because it does not fix the clock at which a slot reads the in-use
-bits. This was reasoned through and not simulated.
+(Kloof-TL1 interface, section "L2 request port"), so the testbench does
+not check it, and the mutant changes nothing else that the specification
+fixes while the in-use bits stay as they were. Whether an epoch can be
+released between the two placements was not examined. If one is, the
+second placement chooses among more free ways, which the specification
+also allows, because it does not fix the clock at which a slot reads the
+in-use bits. This was reasoned through and not simulated.
 
 Open weakness
 -------------
