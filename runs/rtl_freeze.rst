@@ -24,8 +24,11 @@ Changes since the freeze:
        Both units were proven equivalent to the frozen RTL.
      - ``011-rtl-read-for-mutants.rst``
 
-One change is ready and not applied: the tag unit's array updates were
+One change was prepared and not applied: the tag unit's array updates were
 reworked for timing margin (kloof_tags alone: +47 ps to +88 ps of slack at
 943 ps before repair, 28,174 to 23,223 cells, with the kept rows replaced by
 a re-read of the changed set). The placed and routed block already meets
-setup without it, so it waits for a report that calls for it.
+setup without it, so it was set aside until a report calls for it. Its
+files were never committed and are no longer kept, so the figures above
+are those measured when it was prepared, and taking it up again means
+writing it again.
