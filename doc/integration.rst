@@ -2,9 +2,9 @@ Kloof-TL1 integration
 =====================
 
 Kloof-TL1 is placed in the GPU top as one flat hard macro, 380.16 um wide
-and 190.08 um high in the base revision (run 013). It
-contains its own clock trees, scan chains and power grid, and every port
-is registered next to its pin. The top sees the block through the
+and 190.08 um high in the base revision and 174.96 um high in the narrow
+revision (run 020). It contains its own clock trees, scan chains and power
+grid, and every port is registered next to its pin. The top sees the block through the
 hand-off views below.
 
 Views
@@ -75,7 +75,8 @@ Clocks
 the south edge. The two are asynchronous to each other. Each drives a tree
 inside the block, and the models give the tree's delay from the pin to the
 registers, which your top tree must allow for. For a rising edge with a
-20 ps slew at the pin, the base revision of run 013 gives:
+20 ps slew at the pin, the timing models of the base revision of run 020
+give:
 
 .. list-table::
    :header-rows: 1
@@ -84,11 +85,11 @@ registers, which your top tree must allow for. For a rising edge with a
      - SS, min to max
      - FF, min to max
    * - ``clk_core``
-     - 270 to 395 ps
-     - 167 to 240 ps
+     - 273 to 392 ps
+     - 166 to 236 ps
    * - ``clk_reg``
-     - 53 to 55 ps
-     - 34 to 36 ps
+     - 52 to 55 ps
+     - 33 to 35 ps
 
 Ports and budgets
 -----------------
