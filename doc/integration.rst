@@ -4,8 +4,8 @@ Kloof-TL1 integration
 Kloof-TL1 is placed in the GPU top as one flat hard macro, 380.16 um wide
 and 190.08 um high in the base revision and 174.96 um high in the narrow
 revision (run 020). It contains its own clock trees, scan chains and power
-grid, and every port is registered next to its pin. The top sees the block through the
-hand-off views below.
+grid, and every port is registered next to its pin. The top sees the
+block through the hand-off views below.
 
 Views
 -----
