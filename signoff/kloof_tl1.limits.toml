@@ -5,7 +5,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is a ceiling at twice that.
+# Planned size was about 50,000 cells; this ceiling stays although first synthesis counted
+# about 88,000 at four lookups, because the design fits under it.
 cells = 100000
 
 [limits]
@@ -102,3 +103,9 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# Base outline: a 2:1 die sized for 45% starting utilization (380.16 x 190.08 um).
+# The narrow revision is smaller, so the same bound holds for it.
+[[goal]]
+figure = "die_area_um2"
+max = 72261
