@@ -205,8 +205,9 @@ Three checks failed:
   ``rst_reg_n`` meets logic without a buffer. It has no input delay, and the
   placement stage's port buffering passed it by.
 
-The rows are in ``signoff/pending``. The lock check had nothing to compare,
-because the run's tree had no shared lock folder beside it.
+The rows are in ``signoff/pending``. The lock check, which compares
+``signoff/kloof_tl1.limits.toml`` with the locked limits of the
+specification, was not applicable in this run and was not judged.
 
 Repairs after this run
 ----------------------
