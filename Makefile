@@ -108,28 +108,46 @@ gds: final
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*'
 	@tail -n 3 $(BUILD)/final/gds.log
 
-# Whole sign-off of the final layout, then the project's own checks of it
-# A whole run took 81 minutes at twelve cores (runs/022); the one-core constraint audit ended 38 minutes after the rest
+# Release of both revisions: layout, whole sign-off with the release bars, project checks,
+# views and the pin comparison, with each step's verdict at the end
+RELEASE_OUT ?= build/release
+signoff:
+	@RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
+
+# Whole sign-off of one revision's final layout with the release bars, then the project's checks
+# A whole run took 81 to 93 minutes at twelve cores (runs/022, runs/025); the one-core
+# constraint audit ended 38 minutes after the rest
 SIGNOFF_OUT ?= build/signoff/$(TOP)-$(REV)
 SIGNOFF_JOBS ?= 12
 SIGNOFF_CHECKS ?= $(MAKE) project-checks REV=$(REV)
-signoff: gds
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+.PHONY: signoff-rev
+signoff-rev: gds
+	$(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(if $(SIGNOFF_CHECKS),$(SIGNOFF_CHECKS))
 
-# Hand-off views of the final layout, with each corner's timing model written in a session of
-# its own that loads only that corner's libraries
-VIEWS := $(foreach suffix,.lef .v .spef .sdc _ss.lib _ff.lib,$(BUILD)/views/$(TOP)$(suffix))
+# Hand-off views of the final layout: abstract, netlist and parasitics, the constraints of both
+# modes, and a timing model for each corner, written in a session of its own that loads only
+# that corner's libraries
+VIEWS := $(foreach suffix,.lef .v .spef _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib,$(BUILD)/views/$(TOP)$(suffix))
 views: gds
 	@$(STAGE) views $(BUILD)/views/stamp --log $(BUILD)/views/views.log \
-	  --inputs $(BUILD)/final/$(TOP).odb flow/config.tcl flow/views.tcl flow/views_model.tcl $(CONSTRAINTS) \
+	  --inputs $(BUILD)/final/$(TOP).odb flow/config.tcl flow/views.tcl flow/views_mode.tcl flow/views_model.tcl $(CONSTRAINTS) \
 	  --outputs $(VIEWS) --value $(REV) -- '$(PNR_CMD) flow/views.tcl && \
-	  VIEWS_CORNER=ss $(PNR_CMD) flow/views_model.tcl && VIEWS_CORNER=ff $(PNR_CMD) flow/views_model.tcl'
+	  VIEWS_MODE=func $(PNR_CMD) flow/views_mode.tcl && VIEWS_MODE=shift $(PNR_CMD) flow/views_mode.tcl && \
+	  VIEWS_CORNER=ss $(PNR_CMD) flow/views_model.tcl && VIEWS_CORNER=tt $(PNR_CMD) flow/views_model.tcl && \
+	  VIEWS_CORNER=ff $(PNR_CMD) flow/views_model.tcl'
 	@grep '^views:' $(BUILD)/views/views.log
 	@for view in $(VIEWS); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
 	@ls -l $(VIEWS)
+
+# Worst paths of the requirements' named risks at SS, on a sign-off run's parasitics and constraints
+RISK_RUN ?= $(SIGNOFF_OUT)
+.PHONY: risk-paths
+risk-paths:
+	@SIGNOFF_RUN=$(abspath $(RISK_RUN)) RISK_REPORT=$(abspath $(BUILD))/final/risk_paths.rpt \
+	  $(PNR_CMD) scripts/risk_paths.tcl | grep '^risk_paths:'
 
 # Project checks of the latest layout: scan shift, reset, Vt mix, utilization and clock report
 .PHONY: project-checks project-checks-faults

@@ -25,13 +25,5 @@ write_verilog -remove_cells $physical_only $views/$design.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/$design.spef
 
-# Write the functional mode on the extracted wires
-read_spef $views/$design.spef
-set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/func.sdc
-read_sdc $::env(ROOT)/constraints/func_case.sdc
-set_propagated_clock [all_clocks]
-write_sdc $views/$design.sdc
-
 set pins [llength [[ord::get_db_block] getBTerms]]
-puts "views: $design.lef, $design.v, $design.spef and $design.sdc written, $pins pins"
+puts "views: $design.lef, $design.v and $design.spef written, $pins pins"

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 
 set corner $::env(VIEWS_CORNER)
-if {$corner ni {ss ff}} { error "views: VIEWS_CORNER must be ss or ff, not '$corner'" }
+if {$corner ni {ss tt ff}} { error "views: VIEWS_CORNER must be ss, tt or ff, not '$corner'" }
 
 # Read the kit at this corner alone
 # With both corners loaded, the fast model can take the slow clock-to-output, which hides hold
@@ -19,7 +19,7 @@ read_spef $views/$design.spef
 # Read the functional mode without its drivers
 # The model can count the clock port's driving cell into its arcs, so a copy of the written
 # constraints without the set_driving_cell lines is read.
-set written [open $views/$design.sdc]
+set written [open $views/${design}_func.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $written] \n] {^set_driving_cell }]
 close $written
 set copy [file tempfile copy_path ${design}_$corner.sdc]

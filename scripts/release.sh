@@ -1,0 +1,132 @@
+#!/bin/bash
+# Kloof-TL1 release of both revisions
+#
+# The narrow revision's sign-off starts once the base run has passed its design rule check,
+# because two whole runs side by side ran out of memory on a 47 GB machine. Every step's
+# output goes to RELEASE_OUT, and the verdicts are printed at the end.
+
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=${RELEASE_OUT:-build/release}
+JOBS=${SIGNOFF_JOBS:-12}
+REVISIONS=(base narrow)
+mkdir -p "$OUT"
+rm -f "$OUT"/*.log
+started=$(date +%s)
+
+declare -A verdict
+order=()
+
+elapsed() {
+  local seconds=$(( $(date +%s) - started ))
+  printf '%dh%02dm' $((seconds / 3600)) $((seconds % 3600 / 60))
+}
+
+# Run one step in the foreground and keep its verdict
+step() {
+  local name=$1
+  shift
+  order+=("$name")
+  echo "release: $(elapsed) $name ..."
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    verdict[$name]=PASS
+  else
+    verdict[$name]=FAIL
+  fi
+  echo "release: $(elapsed) $name ${verdict[$name]} (log $OUT/$name.log)"
+}
+
+# Judge a finished sign-off run by its last line
+signoff_verdict() {
+  local name=$1
+  local status=$2
+  local last
+  last=$(grep '^SIGNOFF ' "$OUT/$name.log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [[ $last == "SIGNOFF PASS"* ]]; then
+    verdict[$name]=PASS
+  else
+    verdict[$name]=FAIL
+  fi
+  echo "release: $(elapsed) $name ${verdict[$name]}: ${last:-no verdict line}"
+}
+
+# Build both layouts
+for rev in "${REVISIONS[@]}"; do
+  step "layout-$rev" make gds REV=$rev
+done
+
+# Start the base sign-off
+for rev in "${REVISIONS[@]}"; do
+  order+=("signoff-$rev")
+  verdict[signoff-$rev]="not run"
+done
+base_pid=
+if [ "${verdict[layout-base]}" = PASS ]; then
+  echo "release: $(elapsed) signoff-base started"
+  make signoff-rev REV=base SIGNOFF_JOBS="$JOBS" SIGNOFF_CHECKS= \
+    SIGNOFF_OUT=build/signoff/kloof_tl1-base > "$OUT/signoff-base.log" 2>&1 &
+  base_pid=$!
+fi
+
+# Build the views while the base run reads the layout
+for rev in "${REVISIONS[@]}"; do
+  if [ "${verdict[layout-$rev]}" = PASS ]; then
+    step "views-$rev" make views REV=$rev
+  else
+    order+=("views-$rev")
+    verdict[views-$rev]="not run"
+  fi
+done
+if [ "${verdict[layout-base]}" = PASS ] && [ "${verdict[layout-narrow]}" = PASS ]; then
+  step compare-pins make compare-pins
+else
+  order+=(compare-pins)
+  verdict[compare-pins]="not run"
+fi
+
+# Start the narrow sign-off once the base run has left its design rule check
+narrow_pid=
+if [ "${verdict[layout-narrow]}" = PASS ]; then
+  while [ -n "$base_pid" ] && kill -0 "$base_pid" 2> /dev/null \
+      && ! grep -q -E '^(PASS|FAIL|ERROR|N/A) +drc ' "$OUT/signoff-base.log"; do
+    sleep 30
+  done
+  echo "release: $(elapsed) signoff-narrow started"
+  make signoff-rev REV=narrow SIGNOFF_JOBS="$JOBS" SIGNOFF_CHECKS= \
+    SIGNOFF_OUT=build/signoff/kloof_tl1-narrow > "$OUT/signoff-narrow.log" 2>&1 &
+  narrow_pid=$!
+fi
+
+# Judge each revision, then run its project checks
+for rev in "${REVISIONS[@]}"; do
+  if [ "$rev" = base ]; then pid=$base_pid; else pid=$narrow_pid; fi
+  if [ -n "$pid" ]; then
+    wait "$pid"
+    signoff_verdict "signoff-$rev" $?
+  fi
+  if [ "${verdict[layout-$rev]}" = PASS ]; then
+    step "checks-$rev" make project-checks REV=$rev
+  else
+    order+=("checks-$rev")
+    verdict[checks-$rev]="not run"
+  fi
+done
+
+# Print the verdicts
+echo
+echo "release: verdicts after $(elapsed)"
+failed=0
+for name in "${order[@]}"; do
+  printf 'release:   %-16s %s\n' "$name" "${verdict[$name]}"
+  [ "${verdict[$name]}" = PASS ] || failed=$((failed + 1))
+done
+for rev in "${REVISIONS[@]}"; do
+  grep -h '^SIGNOFF ' "$OUT/signoff-$rev.log" 2> /dev/null | tail -n 1
+done
+grep -h '^compare_pins:' "$OUT/compare-pins.log" 2> /dev/null | tail -n 1
+if [ "$failed" -gt 0 ]; then
+  echo "release: FAIL, $failed of ${#order[@]} steps did not pass"
+  exit 1
+fi
+echo "release: PASS, all ${#order[@]} steps passed"
