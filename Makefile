@@ -61,12 +61,19 @@ check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def \
 	  --outline $(BUILD)/floorplan/outline.txt --rev $(REV)
 
-# Draw at a scale that still shows standard cells, then shrink the picture for the documents
-IMAGE_STAGE ?= place
+# Draw the layout as routed, and with the routing off and the cells colored by unit, then
+# bring both to 16 colors for the documents (the routed one for the base revision only)
+IMAGE_STAGE ?= final
+IMAGE_DIR = $(BUILD)/image
+IMAGE_DOC = doc/$(if $(filter base,$(REV)),layout,layout_$(REV)).png
+# Leave out the time stamps, so an unchanged layout gives the same files
+IMAGE_PNG_OPTIONS := -define png:exclude-chunks=date,time
 image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE)/$(TOP).def IMAGE_PNG=$(BUILD)/$(IMAGE_STAGE)/layout.png \
+	@mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE)/$(TOP).def IMAGE_DIR=$(abspath $(IMAGE_DIR)) \
 	  BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) openroad -exit flow/image.tcl
-	convert $(BUILD)/$(IMAGE_STAGE)/layout.png -resize 1000x -colors 16 PNG8:doc/layout.png
+	convert $(IMAGE_DIR)/units.png +dither -remap $(IMAGE_DIR)/palette.ppm $(IMAGE_PNG_OPTIONS) PNG8:$(IMAGE_DOC)
+	$(if $(filter base,$(REV)),convert $(IMAGE_DIR)/routed.png -resize 1000x -colors 16 $(IMAGE_PNG_OPTIONS) PNG8:doc/layout_routed.png)
 
 ci:
 	bash scripts/ci.sh
