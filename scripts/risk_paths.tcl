@@ -29,6 +29,8 @@ set index_registers [pins_of {u_tags.t0_set*/D}]
 set tag_address [pins_of {u_tags.g_copy*.u_tag.u_ram/addr_in*}]
 set bank_data [pins_of {u_dstore.g_bank*.u_bank.u_ram/rd_out*}]
 set crossbar [pins_of {u_xbar.*/D}]
+set sram_outputs [pins_of {*.u_ram/rd_out*}]
+set sram_inputs [get_pins -of_objects [get_cells *.u_ram] -filter "direction == input"]
 
 # Report the worst path of each segment
 file delete $report
@@ -36,7 +38,9 @@ foreach {name from through to} [list \
     "line address to set register (layout select and set hash)" $line_registers {} $set_registers \
     "queue to set-index register" {} {} $index_registers \
     "set-index register to the tag copies' address pins" {} {} $tag_address \
-    "bank read data into the crossbar" {} $bank_data $crossbar] {
+    "bank read data into the crossbar" {} $bank_data $crossbar \
+    "any SRAM read" {} $sram_outputs {} \
+    "any SRAM input pin" {} {} $sram_inputs] {
   set options [list -path_delay max]
   if {[llength $from]} { lappend options -from $from }
   if {[llength $through]} { lappend options -through $through }
