@@ -72,6 +72,7 @@
       "+test=invalidate",
       "+test=passthrough",
       "+test=alias",
+      "+test=miss_ids",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

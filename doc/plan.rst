@@ -382,6 +382,17 @@ and the epochs swap. A line marked by a later group of an entry lies in the
 same epoch or a newer one, so it stays marked at least until the entry is
 read.
 
+A slot reads the in-use bits of its set once, in the first of its two
+placement clocks in T2, and is placed in the second. A group whose slots
+are all placed and that waits for the FIFO register (latency FIFO full) is
+not placed again, and it leaves T2 with the ways and miss entries it
+chose. The older epoch can still be released during that wait, or between
+two slots of one group, because the release depends only on entries that
+have already left the FIFO. A release only clears bits, and no other group
+marks a line while this one is in T2, so the ways chosen before it are
+still free when the group leaves. Slots placed after the release can
+choose among the ways it freed.
+
 Miss unit
 ---------
 

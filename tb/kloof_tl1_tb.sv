@@ -281,7 +281,90 @@ package kloof_tl1_tb_pkg;
     return quad;
   endfunction
 
+  // T2 watch, written by the checker bound into the tag unit
+  bit t2_watch_bound;
+  bit t2_watch_on;
+  int t2_changes;
+  int t2_placed_clocks;
+  int t2_fifo_swaps;
+  int t2_placed_swaps;
+
 endpackage
+
+// The group in T2 must keep its results from the clock its last slot is
+// placed until it leaves. Swaps of the in-use epochs while it waits for the
+// FIFO register are counted. The checker reaches the tag unit by a bind,
+// because the testbench also runs on a flattened netlist, which has no
+// kloof_tags instance and so leaves the checker out.
+module kloof_tl1_tb_t2_watch
+  import kloof_pkg::*;
+#(
+  parameter int LOOKUPS = LOOKUPS_DEFAULT
+) (
+  input logic                              clk,
+  input logic                              rst,
+  input logic                              r1_valid,
+  input logic                              r1_all_hit,
+  input logic [LOOKUPS-1:0]                slot_done,
+  input logic                              step_decide,
+  input logic                              step_done,
+  input logic [LOOKUPS-1:0][WAY_W-1:0]     result_way,
+  input logic [LOOKUPS-1:0][MISS_ID_W-1:0] result_entry,
+  input logic [LOOKUPS-1:0]                result_alloc,
+  input logic [LOOKUPS-1:0]                result_wait,
+  input logic                              t2_commit,
+  input logic                              fent_valid,
+  input logic                              fent_ready,
+  input logic                              current_epoch
+);
+  import kloof_tl1_tb_pkg::*;
+
+  logic [255:0] placed_result;
+  logic [255:0] result_now;
+  bit           placed;
+  bit           placed_waiting;
+  bit           fifo_waiting;
+  logic         epoch_before;
+
+  initial t2_watch_bound = 1'b1;
+
+  assign result_now = 256'({result_way, result_entry, result_alloc, result_wait});
+
+  always @(negedge clk) begin
+    if (rst || !t2_watch_on) begin
+      placed = 1'b0;
+      placed_waiting = 1'b0;
+      fifo_waiting = 1'b0;
+    end else begin
+      // the previous clock's wait saw a swap if the epoch flipped since
+      if (current_epoch !== epoch_before) begin
+        if (fifo_waiting)
+          t2_fifo_swaps++;
+        if (placed_waiting)
+          t2_placed_swaps++;
+      end
+
+      if (r1_valid && !r1_all_hit && &slot_done) begin
+        if (!placed) begin
+          placed = 1'b1;
+          placed_result = result_now;
+        end else if (result_now !== placed_result || (step_decide && step_done)) begin
+          t2_changes++;
+          placed_result = result_now;
+        end
+      end else begin
+        placed = 1'b0;
+      end
+      fifo_waiting = r1_valid && !t2_commit && fent_valid && !fent_ready;
+      placed_waiting = fifo_waiting && placed;
+      if (placed_waiting)
+        t2_placed_clocks++;
+    end
+    epoch_before = current_epoch;
+  end
+endmodule
+
+bind kloof_tags kloof_tl1_tb_t2_watch #(.LOOKUPS(LOOKUPS)) u_t2_watch (.*);
 
 module kloof_tl1_tb;
 
@@ -498,6 +581,11 @@ module kloof_tl1_tb;
   int          l2_beats_sent;
   bit          l2_waiting;
   logic [39:0] l2_request_held;
+
+  // identifier watch
+  bit          id_watch;
+  bit          id_seen [16];
+  int          id_count;
 
   // pass-through history
   logic [287:0] ldret_history [4];
@@ -943,6 +1031,12 @@ module kloof_tl1_tb;
         same++;
     if (same >= 3)
       fail($sformatf("line %h requested a fourth time while outstanding", line));
+    if (id_watch) begin
+      if (id_seen[id])
+        fail($sformatf("l2_req_id %0d sent twice with every fill held", id));
+      id_seen[id] = 1'b1;
+      id_count++;
+    end
     l2_busy[id] = 1'b1;
     l2_line[id] = line;
     l2_request_edge[id] = cycle + 1;
@@ -2225,6 +2319,194 @@ module kloof_tl1_tb;
     note($sformatf("%0d clocks with a beat ready and no credit", l2_starved_cycles));
   endtask
 
+  // report a change of a placed group's results at once
+  int t2_changes_seen;
+
+  always @(negedge clk_core) begin
+    if (t2_changes != t2_changes_seen) begin
+      t2_changes_seen = t2_changes;
+      fail("a slot was placed again, or its way or miss entry changed, after every slot of its group was placed");
+    end
+  end
+
+  // start counting the identifiers of new line requests
+  task automatic watch_ids();
+    for (int id = 0; id < 16; id++)
+      id_seen[id] = 1'b0;
+    id_count = 0;
+    id_watch = 1'b1;
+  endtask
+
+  // fills outstanding for the eight lines of the eight-pass quad
+  function automatic int slow_fills_outstanding(logic [35:0] first);
+    int count;
+    count = 0;
+    for (int id = 0; id < 16; id++)
+      for (int row = 0; row < 8; row++)
+        if (l2_busy[id] && l2_line[id] == first + 36'(8 * row))
+          count++;
+    return count;
+  endfunction
+
+  // a quad of four fresh lines, so one group with four misses
+  function automatic quad_t four_line_quad();
+    logic [35:0] base;
+    quad_t       quad;
+    base = fresh_line(LINEAR, -1);
+    for (int i = 0; i < 8; i++)
+      used_lines[base + 36'(i)] = 1'b1;
+    quad = make_quad(make_desc(LINEAR, base, 14'd0), 0, 0, 32, 0, 64, 0, 96, 0);
+    if (int'(quad_lines(quad).count) != 4)
+      fail("bench built a four-line quad with the wrong line count");
+    return quad;
+  endfunction
+
+  task automatic test_miss_ids();
+    logic [63:0] desc;
+    logic [35:0] base;
+    logic [35:0] blocker;
+    logic [35:0] slow_line;
+    quad_t       six [4];
+    quad_t       slow;
+    logic [35:0] clash [6];
+    int          requests_before;
+    int          beats_before;
+    int          missing;
+
+    set_quiet_traffic();
+    invalidate_cache();
+    t2_watch_on = 1'b1;
+
+    // Build six-line quads that hit once warm.
+    base = fresh_line(LINEAR, -1);
+    for (int i = 0; i < 64; i++)
+      used_lines[base + 36'(i)] = 1'b1;
+    desc = make_desc(LINEAR, base, 14'd7);
+    for (int i = 0; i < 4; i++) begin
+      six[i] = make_quad(desc, 16 * (i % 2) + 15, i / 2, 16 * (i % 2) + 16, i / 2,
+                         16 * (i % 2) + 15, i / 2 + 1, 16 * (i % 2) + 16, i / 2 + 1);
+      send(six[i]);
+    end
+    wait_idle("six-line warm-up");
+
+    note("four-miss groups wait in T2 behind a full FIFO, fills held");
+    l2_hold_all = 1'b1;
+    rsp_ready_pct = 0;
+    requests_before = l2_requests;
+    beats_before = l2_beats_sent;
+    t2_placed_clocks = 0;
+    for (int i = 0; i < 80; i++)
+      send(six[test_random(4)]);
+    for (int i = 0; i < 5; i++)
+      send(four_line_quad());
+    for (int waited = 0; waited < 1000 && west_stall_run < 64; waited++)
+      @(posedge clk_core);
+    if (west_stall_run < 64)
+      fail("tex_req_ready never stayed low with the FIFO full");
+    if (l2_requests != requests_before)
+      fail($sformatf("%0d line requests before the FIFO drained", l2_requests - requests_before));
+
+    // Let one response go every 40 clocks, so each four-miss group in
+    // turn waits in T2 with its slots placed.
+    note("step the responses, sixteen requests expected before any fill");
+    watch_ids();
+    for (int step = 0; step < 60 && id_count < 16; step++) begin
+      rsp_ready_pct = 100;
+      @(posedge clk_core);
+      rsp_ready_pct = 0;
+      wait_cycles(40);
+    end
+    rsp_ready_pct = 100;
+    wait_cycles(100);
+    if (t2_watch_bound) begin
+      note($sformatf("placed groups waited %0d clocks in T2 for the FIFO", t2_placed_clocks));
+      if (t2_placed_clocks < 100)
+        fail($sformatf("groups with every slot placed waited only %0d clocks in T2", t2_placed_clocks));
+    end else begin
+      note("no tag unit to watch in this build, so only the ports are checked");
+    end
+    if (id_count != 16)
+      fail($sformatf("%0d line requests with distinct identifiers and every fill held, expected 16", id_count));
+    if (fills_outstanding() != 16)
+      fail($sformatf("%0d fills outstanding, expected 16", fills_outstanding()));
+    if (l2_beats_sent != beats_before)
+      fail("a fill beat was sent while every fill was held");
+    id_watch = 1'b0;
+    l2_hold_all = 1'b0;
+    wait_idle("four-miss groups", 8000);
+    if (l2_requests - requests_before != 20)
+      fail($sformatf("%0d line requests for 20 missing lines", l2_requests - requests_before));
+
+    note("every identifier free again once idle");
+    l2_hold_all = 1'b1;
+    watch_ids();
+    for (int i = 0; i < 16; i++)
+      send(one_line_quad(TILED, fresh_line(TILED, -1)));
+    for (int waited = 0; waited < 2000 && id_count < 16; waited++)
+      @(posedge clk_core);
+    wait_cycles(50);
+    missing = 0;
+    for (int id = 0; id < 16; id++)
+      if (!id_seen[id])
+        missing++;
+    if (missing != 0 || id_count != 16)
+      fail($sformatf("%0d requests with fills held, %0d identifiers of 0 to 15 never used", id_count, missing));
+    id_watch = 1'b0;
+    l2_hold_all = 1'b0;
+    wait_idle("sixteen single misses");
+
+    // The older epoch holds only an eight-pass quad, whose fills are held
+    // so that the blocker cannot take one of its miss entries. The quad is
+    // released some clocks after it leaves F1, while the FIFO is full again
+    // behind the blocker, so the swap falls into a T2 wait.
+    note("epoch swap while a placed group waits for the FIFO");
+    slow_line = fresh_line(LINEAR, -1);
+    for (int i = 0; i < 64; i++)
+      used_lines[slow_line + 36'(i)] = 1'b1;
+    slow = make_quad(make_desc(LINEAR, slow_line, 14'd8), 14, 0, 14, 2, 14, 4, 14, 6);
+    if (quad_passes(slow) < 8)
+      fail($sformatf("bench built an eight-pass quad with %0d passes", quad_passes(slow)));
+    for (int row = 0; row < 8; row++)
+      hold_line(slow_line + 36'(8 * row));
+    send(slow);
+    wait_cycles(60);
+    blocker = fresh_line(TILED, -1);
+    hold_line(blocker);
+    send(one_line_quad(TILED, blocker));
+    for (int i = 0; i < 6; i++) begin
+      clash[i] = fresh_line(TILED, 2 * i + int'(set_of(LINEAR, slow_line) & 6'd1));
+      hold_line(clash[i]);
+      send(one_line_quad(TILED, clash[i]));
+    end
+    for (int i = 0; i < 84; i++)
+      send(one_line_quad(TILED, fresh_line(TILED, -1)));
+    for (int waited = 0; waited < 2000 && west_stall_run < 64; waited++)
+      @(posedge clk_core);
+    if (west_stall_run < 64)
+      fail("tex_req_ready never stayed low behind the held miss");
+    t2_fifo_swaps = 0;
+    t2_placed_swaps = 0;
+    for (int row = 0; row < 8; row++)
+      release_line(slow_line + 36'(8 * row));
+
+    // Release the fills of the lines in the eight-pass quad's half once its
+    // own beats are sent, so that their beats hold some of its passes.
+    for (int waited = 0; waited < 400 && slow_fills_outstanding(slow_line) > 0; waited++)
+      @(posedge clk_core);
+    for (int i = 0; i < 6; i++)
+      release_line(clash[i]);
+    wait_cycles(100);
+    if (t2_watch_bound) begin
+      note($sformatf("%0d epoch swaps while a group waited in T2 for the FIFO, %0d of them with every slot placed",
+                     t2_fifo_swaps, t2_placed_swaps));
+      if (t2_placed_swaps == 0)
+        fail("no epoch swap while a group with every slot placed waited in T2 for the FIFO");
+    end
+    release_line(blocker);
+    wait_idle("epoch swap in a T2 wait", 8000);
+    t2_watch_on = 1'b0;
+  endtask
+
   task automatic test_backpressure();
     quad_t       fast [64];
     quad_t       slow [64];
@@ -2810,6 +3092,14 @@ module kloof_tl1_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "miss_ids") begin
+      test_miss_ids();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "backpressure") begin
       test_backpressure();
       test_finished = 1'b1;
@@ -2935,6 +3225,14 @@ module kloof_tl1_tb;
     l2_beats_sent = 0;
     l2_waiting = 1'b0;
     l2_request_held = '0;
+    id_watch = 1'b0;
+    id_count = 0;
+    t2_watch_on = 1'b0;
+    t2_changes = 0;
+    t2_changes_seen = 0;
+    t2_placed_clocks = 0;
+    t2_fifo_swaps = 0;
+    t2_placed_swaps = 0;
     ldret_checks = 0;
     for (int i = 0; i < 4; i++)
       ldret_history[i] = '0;
@@ -3004,8 +3302,8 @@ module kloof_tl1_tb;
     wait_cycles(4);
 
     case (test_name)
-      "workload", "layouts", "misses", "epochs", "fifo_full", "backpressure", "core_reset",
-      "reg_reset", "invalidate", "passthrough", "alias", "random": begin
+      "workload", "layouts", "misses", "epochs", "fifo_full", "miss_ids", "backpressure",
+      "core_reset", "reg_reset", "invalidate", "passthrough", "alias", "random": begin
         test_started = 1'b1;
         wait (test_finished);
       end
