@@ -590,6 +590,44 @@ while its stage is stalled. ``scan_mode`` high replaces each reset
 synchronizer's output by its pin. Chains 0 to 15 are on clk_core and chain
 16 on clk_reg, stitched by placement.
 
+Size
+----
+
+The requirements estimate the block at about 50,000 cells and leave
+LOOKUPS, from 2 to 4, as the sizing parameter. The first synthesis of the
+full RTL counted 89,096 cells at four lookups and 77,833 at two, macros
+included (``runs/001-first-synthesis.rst``). At four lookups the largest
+units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Main contents
+   * - tags
+     - 30,798
+     - four tag copies' compare logic, the group queue, 1,024 in-use bits,
+       PLRU and valid state
+   * - address
+     - 20,883
+     - 32 line adders, 120 line comparators and the slot multiplexers
+   * - crossbar
+     - 17,853
+     - 3,633 flops and the 1,024-to-512 bit selection
+   * - miss
+     - 8,108
+     - the miss table and the four-beat fill buffer
+
+Four lookups are kept. A quad whose footprint spans three or four lines
+needs four lookups to be looked up in one clock, so the requirements'
+throughput of one conflict-free quad per clock needs LOOKUPS = 4. Two
+lookups would halve that throughput for such quads and save only 11,263
+cells (13%), still 56% above the estimate, because most of the size lies
+in the 16-texel address path and the crossbar, which do not scale with the
+lookup count. The frozen RTL synthesizes to 87,812 cells, and the sign-off
+size limit is 100,000.
+
 Floorplan
 ---------
 
