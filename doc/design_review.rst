@@ -186,3 +186,75 @@ than intended.
      - serious
      - The count is released with the entry's last bank read.
      - data store unit test (release on the last pass), test=backpressure
+
+Release review
+--------------
+
+Before release 1.0 the signed-off block was reviewed as chip integration
+receives it. Its findings V1 to V7 are faults of the verification, the
+views and the documents. None changes the RTL or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The testbench checked no miss identifier. A block that leaked a
+       claimed miss entry, or held one for a while, would pass, and the
+       mutant that places a waiting group's slots again (runs/027)
+       survived.
+     - minor
+     - A directed run puts 16 distinct identifiers on the L2 port behind
+       a full latency FIFO with every fill held, and then requires all 16
+       identifiers again. A checker bound to the tag unit requires that a
+       group keeps its ways and entries from its last placement until it
+       leaves T2. The specification states when a slot reads the in-use
+       bits and that an epoch may be released while a group waits.
+     - test=miss_ids, run 029
+   * - V2
+     - The views held only the functional constraints and SS and FF
+       models. The top stitches and tests the chains, and reads TT for
+       typical timing.
+     - minor
+     - ``make views`` also writes the scan shift constraints and a TT
+       model, each model in a session of its own corner.
+     - run 029 (views of both revisions)
+   * - V3
+     - ``make signoff`` judged one revision per call, so the hand-off
+       (both revisions, sign-off, views, pin comparison) took six commands.
+     - minor
+     - ``make signoff`` rebuilds and judges both revisions and prints a
+       verdict for each step.
+     - run 029
+   * - V4
+     - The integration notes gave no slack for the two paths that the
+       requirements name as risks, nor the thin margins.
+     - minor
+     - The notes give both paths' worst slack with excerpts, and the
+       setup, hold and drop margins with where they lie.
+     - ``make risk-paths``, run 029
+   * - V5
+     - Signal wiring in the README's picture hid the macros, channels and
+       units, so the floorplan could not be read from it.
+     - minor
+     - The picture hides routing, labels macros and pin groups and colors
+       cells by unit. The narrow revision has its own picture.
+     - ``make image`` for both revisions
+   * - V6
+     - A run record described the lock check by a folder outside the
+       repository.
+     - minor
+     - The record names the repository's own limits file.
+     - runs/008
+   * - V7
+     - The specification gave no size, so the cell count had nothing to be
+       set against but the requirements' estimate.
+     - minor
+     - The specification's "Size" section gives the first synthesis
+       counts, the largest units and the reason for four lookups.
+     - runs/001
