@@ -72,7 +72,6 @@
       "+test=invalidate",
       "+test=passthrough",
       "+test=alias",
-      "+test=miss_ids",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -27,6 +27,7 @@ step() {
 mkdir -p build/ci
 step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 step model-tests python3 -m pytest -q tests/test_model.py
+step tb-watch env BUILD=build/tb-watch bash tb/run.sh "+test=fifo_full"
 step synth make synth REV=$rev
 step floorplan make floorplan REV=$rev
 step pdn make pdn REV=$rev

@@ -291,81 +291,6 @@ package kloof_tl1_tb_pkg;
 
 endpackage
 
-// The group in T2 must keep its results from the clock its last slot is
-// placed until it leaves. Swaps of the in-use epochs while it waits for the
-// FIFO register are counted. The checker reaches the tag unit by a bind,
-// because the testbench also runs on a flattened netlist, which has no
-// kloof_tags instance and so leaves the checker out.
-module kloof_tl1_tb_t2_watch
-  import kloof_pkg::*;
-#(
-  parameter int LOOKUPS = LOOKUPS_DEFAULT
-) (
-  input logic                              clk,
-  input logic                              rst,
-  input logic                              r1_valid,
-  input logic                              r1_all_hit,
-  input logic [LOOKUPS-1:0]                slot_done,
-  input logic                              step_decide,
-  input logic                              step_done,
-  input logic [LOOKUPS-1:0][WAY_W-1:0]     result_way,
-  input logic [LOOKUPS-1:0][MISS_ID_W-1:0] result_entry,
-  input logic [LOOKUPS-1:0]                result_alloc,
-  input logic [LOOKUPS-1:0]                result_wait,
-  input logic                              t2_commit,
-  input logic                              fent_valid,
-  input logic                              fent_ready,
-  input logic                              current_epoch
-);
-  import kloof_tl1_tb_pkg::*;
-
-  logic [255:0] placed_result;
-  logic [255:0] result_now;
-  bit           placed;
-  bit           placed_waiting;
-  bit           fifo_waiting;
-  logic         epoch_before;
-
-  initial t2_watch_bound = 1'b1;
-
-  assign result_now = 256'({result_way, result_entry, result_alloc, result_wait});
-
-  always @(negedge clk) begin
-    if (rst || !t2_watch_on) begin
-      placed = 1'b0;
-      placed_waiting = 1'b0;
-      fifo_waiting = 1'b0;
-    end else begin
-      // the previous clock's wait saw a swap if the epoch flipped since
-      if (current_epoch !== epoch_before) begin
-        if (fifo_waiting)
-          t2_fifo_swaps++;
-        if (placed_waiting)
-          t2_placed_swaps++;
-      end
-
-      if (r1_valid && !r1_all_hit && &slot_done) begin
-        if (!placed) begin
-          placed = 1'b1;
-          placed_result = result_now;
-        end else if (result_now !== placed_result || (step_decide && step_done)) begin
-          t2_changes++;
-          placed_result = result_now;
-        end
-      end else begin
-        placed = 1'b0;
-      end
-      fifo_waiting = r1_valid && !t2_commit && fent_valid && !fent_ready;
-      placed_waiting = fifo_waiting && placed;
-      if (placed_waiting)
-        t2_placed_clocks++;
-    end
-    epoch_before = current_epoch;
-  end
-endmodule
-
-bind kloof_tags kloof_tl1_tb_t2_watch #(.LOOKUPS(LOOKUPS)) u_t2_watch (.*);
-
 module kloof_tl1_tb;
 
   import kloof_tl1_tb_pkg::*;
@@ -3086,13 +3011,6 @@ module kloof_tl1_tb;
     wait (test_started);
     if (test_name == "fifo_full") begin
       test_fifo_full();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "miss_ids") begin
       test_miss_ids();
       test_finished = 1'b1;
     end
@@ -3302,7 +3220,7 @@ module kloof_tl1_tb;
     wait_cycles(4);
 
     case (test_name)
-      "workload", "layouts", "misses", "epochs", "fifo_full", "miss_ids", "backpressure",
+      "workload", "layouts", "misses", "epochs", "fifo_full", "backpressure",
       "core_reset", "reg_reset", "invalidate", "passthrough", "alias", "random": begin
         test_started = 1'b1;
         wait (test_finished);

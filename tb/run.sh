@@ -2,7 +2,7 @@
 # Testbench runs in Verilator
 #
 # tb/run.sh runs every plusargs entry of design.json, tb/run.sh "+test=misses"
-# runs one. RTL_FILES, BUILD and VERILATOR_FLAGS override the defaults.
+# runs one. RTL_FILES, BUILD, VERILATOR_FLAGS and WATCH_FILES override the defaults.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -16,13 +16,15 @@ read_json() {
 }
 RTL_FILES=${RTL_FILES:-$(read_json "' '.join(d['files'])")}
 BENCH_FILES=$(read_json "' '.join(d['bench']['files'])")
+# The tag unit watch reaches inside the RTL, so sign-off's bench leaves it out
+WATCH_FILES=${WATCH_FILES-tb/kloof_tl1_tb_t2_watch.sv}
 PERIOD=$(read_json "d['clocks'][0]['period_ns']")
 
 # build
 echo "building $BUILD/obj/sim"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     -j "${JOBS:-8}" --top-module kloof_tl1_tb --Mdir "$BUILD/obj" -o sim ${VERILATOR_FLAGS:-} \
-    $RTL_FILES rtl/models/*.v $BENCH_FILES > "$BUILD/build.log" 2>&1; then
+    $RTL_FILES rtl/models/*.v $BENCH_FILES $WATCH_FILES > "$BUILD/build.log" 2>&1; then
   tail -20 "$BUILD/build.log"
   echo "build failed"
   echo "0 passed, 1 failed"
