@@ -209,13 +209,14 @@ views and the documents. None changes the RTL or the layout.
        mutant that places a waiting group's slots again (runs/027)
        survived.
      - minor
-     - A directed run puts 16 distinct identifiers on the L2 port behind
+     - A directed phase puts 16 distinct identifiers on the L2 port behind
        a full latency FIFO with every fill held, and then requires all 16
-       identifiers again. A checker bound to the tag unit requires that a
-       group keeps its ways and entries from its last placement until it
-       leaves T2. The specification states when a slot reads the in-use
-       bits and that an epoch may be released while a group waits.
-     - test=miss_ids, run 029
+       identifiers again. A watch bound to the tag unit, compiled only by
+       ``tb/run.sh``, requires that a group keeps its ways and entries from
+       its last placement until it leaves T2. The specification states when
+       a slot reads the in-use bits and that an epoch may be released while
+       a group waits.
+     - test=fifo_full (identifier phase), ``tb/run.sh`` in CI, run 029
    * - V2
      - The views held only the functional constraints and SS and FF
        models. The top stitches and tests the chains, and reads TT for

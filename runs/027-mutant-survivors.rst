@@ -71,3 +71,33 @@ The testbench checks no identifier choice, because none is specified. A
 change that handed out identifiers in another order, or leaked claimed
 entries for the length of one group, would pass the testbench as long as
 no request is lost or repeated.
+
+Follow-up in run 029
+--------------------
+
+A phase was added to the testbench run ``fifo_full`` for this weakness.
+With every fill held, it puts 16 distinct identifiers on the L2 port while
+groups with allocating slots wait in T2 behind a full latency FIFO, and
+once the block is idle it requires all 16 identifiers again. A watch bound
+to the tag unit (``tb/kloof_tl1_tb_t2_watch.sv``) requires that a group
+keeps its ways and miss entries from the clock its last slot is placed
+until it leaves T2. Sign-off's bench must keep to the ports, so only
+``tb/run.sh`` compiles the watch, and CI runs ``fifo_full`` with it.
+
+A hand-made copy of the ``place_active`` mutant fails ``fifo_full`` on the
+watch::
+
+   [2198] fifo_full: ERROR a slot was placed again, or its way or miss entry changed, after every slot of its group was placed
+
+With the watch's two failure lines taken out of a copy of the testbench,
+the mutant passes the identifier checks. Its extra claims live only in the
+claim register, which is cleared when the next group loads into T2, and
+the miss table allocates only the final entries, so no identifier leaks.
+The sign-off mutant check runs sign-off's bench, which has no watch, so it
+still counts this mutant as a survivor.
+
+The epoch question is settled in the specification's "In-use epochs"
+section. The older epoch can be released while a group waits in T2. The
+last phase of ``fifo_full`` arranges it on the RTL, and the watch reports
+one swap while a group waited for the FIFO register with every slot
+placed. The group's ways and entries did not change.
