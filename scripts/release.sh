@@ -51,10 +51,8 @@ signoff_verdict() {
   echo "release: $(elapsed) $name ${verdict[$name]}: ${last:-no verdict line}"
 }
 
-# Build both layouts
-for rev in "${REVISIONS[@]}"; do
-  step "layout-$rev" make gds REV=$rev
-done
+# Build the base layout
+step layout-base make gds REV=base
 
 # Start the base sign-off
 for rev in "${REVISIONS[@]}"; do
@@ -69,7 +67,8 @@ if [ "${verdict[layout-base]}" = PASS ]; then
   base_pid=$!
 fi
 
-# Build the views while the base run reads the layout
+# Build the narrow layout and the views while the base run reads its layout
+step layout-narrow make gds REV=narrow
 for rev in "${REVISIONS[@]}"; do
   if [ "${verdict[layout-$rev]}" = PASS ]; then
     step "views-$rev" make views REV=$rev
