@@ -32,3 +32,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 026,2026-12-20,c52e03e,sign-off,26.1,0.0,4.5,1374,0,111735,34497,make signoff REV=narrow from the same clone; final DEF identical to run 020 narrow; 29 checks pass with record compared; pins 0 moved; SIGNOFF PASS
 027,2026-12-20,c52e03e,testbench,,,,,,,,hand-made copies of the two control survivors of the mutant check through the twelve testbench runs; last queue entry and placement after the last slot pass; every queue entry fails all 12
 028,2026-12-20,9fe12cf+work tree,analysis,,,,,,114094,34826,cells that layout adds to the base layout of run 020 (3d7cef4) sorted by cause from the place and tree and final DEF files; hold buffers 12268 (1025.6 um2) and sizing of synthesized cells +1271.1 um2 lead; placement repair 8592 (712.9 um2) with 822 on scan_en; setup repair 6519 (626.3 um2); no flow change
+029,2026-12-20,9941b6e,sign-off,22.0,0.0,10.5,1238,0,114094,34826,base: release 1.0; one make signoff from a clean clone built both revisions; final DEF identical to run 020; signoff run --release 29 checks pass with record and outline goal; project checks; views of both modes and SS/TT/FF; SIGNOFF PASS
+029,2026-12-20,9941b6e,sign-off,26.1,0.0,4.5,1374,0,111735,34497,narrow: release 1.0 in the same make signoff; final DEF identical to run 020; signoff run --release 29 checks pass with record and outline goal; pins 0 moved; SIGNOFF PASS
