@@ -10,40 +10,70 @@ block through the hand-off views below.
 Views
 -----
 
-``make views REV=base`` builds the views from the final layout of a
-revision and puts them in ``build/base/views/`` (``build/narrow/views/``
-for ``REV=narrow``). The target first brings ``make gds`` up to date, and
-it fails if any view is missing or empty.
+``make signoff`` builds both revisions and their views, and ``make views
+REV=base`` (or ``REV=narrow``) builds one revision's views from its final
+layout. They are put in ``build/base/views/`` and ``build/narrow/views/``.
+The target first brings ``make gds`` up to date, and it fails if any view
+is missing or empty. Every view below exists for both revisions, and
+release 1.0 was built by run 029 (``runs/029-release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 14 14 42
 
    * - File
+     - Corner
+     - Mode
      - Contents
    * - ``final/kloof_tl1.gds``
+     - all
+     - all
      - the layout, with the standard cells merged in
    * - ``views/kloof_tl1.lef``
+     - all
+     - all
      - the abstract: outline, pins, and a blockage over the whole die on
        every layer that the block uses
    * - ``views/kloof_tl1.v``
+     - all
+     - all
      - the routed netlist, without fill, decap and tap cells
    * - ``views/kloof_tl1.spef``
-     - parasitics of every routed net, from the platform's extraction rules
-   * - ``views/kloof_tl1.sdc``
-     - the functional mode as sign-off times it (``constraints/func.sdc``
-       with ``constraints/func_case.sdc``), written out flat
-   * - ``views/kloof_tl1_ss.lib``, ``views/kloof_tl1_ff.lib``
-     - the timing model of the block at each corner
+     - one RC set
+     - all
+     - parasitics of every routed net, from the platform's extraction rules,
+       which serve every corner
+   * - ``views/kloof_tl1_func.sdc``
+     - all
+     - functional
+     - ``constraints/func.sdc`` with ``constraints/func_case.sdc``, written
+       out flat on the built tree
+   * - ``views/kloof_tl1_shift.sdc``
+     - all
+     - scan shift
+     - ``constraints/shift.sdc`` with ``constraints/shift_case.sdc``, written
+       out flat on the built tree
+   * - ``views/kloof_tl1_ss.lib``
+     - SS
+     - functional
+     - timing model for setup
+   * - ``views/kloof_tl1_tt.lib``
+     - TT
+     - functional
+     - timing model for typical timing and power estimates
+   * - ``views/kloof_tl1_ff.lib``
+     - FF
+     - functional
+     - timing model for hold
 
 Timing models
 -------------
 
 Each model is written in a session that loads only its own corner's
-libraries, so the fast model never takes a delay of the slow corner. Both
-are written from the functional mode without its ``set_driving_cell``
-lines, because the drivers at the pins are the top's own and are timed
-there.
+libraries, so the fast model never takes a delay of another corner. All
+three are written from the functional mode without its
+``set_driving_cell`` lines, because the drivers at the pins are the top's
+own and are timed there.
 
 .. list-table::
    :header-rows: 1
@@ -56,17 +86,23 @@ there.
      - ASAP7 SS
      - 0.63 V, 100 C
      - setup
+   * - ``kloof_tl1_tt.lib``
+     - ASAP7 TT
+     - 0.70 V, 25 C
+     - typical timing
    * - ``kloof_tl1_ff.lib``
      - ASAP7 FF
      - 0.77 V, 0 C
      - hold
 
-The SRAM macros have only a typical view, which both models use, so any
+The SRAM macros have only a typical view, which every model uses, so any
 arc that passes through an SRAM is an estimate. The models' setup, hold
 and minimum period values already include the block's derates from
 ``constraints/electrical.sdc``, so you should not derate the block's
 instance again. The functional mode holds ``scan_en`` and ``scan_mode``
-at 0, so the models have no arcs on those two pins.
+at 0, so the models have no arcs on those two pins. For scan shift, time
+the block's ports with ``kloof_tl1_shift.sdc`` on the netlist and
+parasitics, since no model of that mode is written.
 
 Clocks
 ------
@@ -75,21 +111,129 @@ Clocks
 the south edge. The two are asynchronous to each other. Each drives a tree
 inside the block, and the models give the tree's delay from the pin to the
 registers, which your top tree must allow for. For a rising edge with a
-20 ps slew at the pin, the timing models of the base revision of run 020
-give:
+20 ps slew at the pin, the timing models of run 029 give:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Revision
      - SS, min to max
+     - TT, min to max
      - FF, min to max
    * - ``clk_core``
+     - base
      - 273 to 392 ps
+     - 208 to 292 ps
      - 166 to 236 ps
+   * - ``clk_core``
+     - narrow
+     - 270 to 371 ps
+     - 201 to 276 ps
+     - 162 to 224 ps
    * - ``clk_reg``
+     - base
      - 52 to 55 ps
+     - 40 to 42 ps
      - 33 to 35 ps
+   * - ``clk_reg``
+     - narrow
+     - 53 to 56 ps
+     - 41 to 44 ps
+     - 34 to 36 ps
+
+Margins and named risks
+-----------------------
+
+The requirements name two paths as timing risks. Both were split by
+registers in the plan, and their worst slack at SS in run 029 is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Path
+     - Base
+     - Narrow
+     - Worst path, base
+   * - Line address through layout select and set hash to the set register
+       (A2 to A3)
+     - +116.7 ps
+     - +77.9 ps
+     - ``u_addr.a2_line[269]`` to ``u_addr.grp_set[12]``, 17 cells
+   * - Group queue to the set-index register (A3 to T0)
+     - +219.7 ps
+     - +177.5 ps
+     - ``u_tags.t0_valid`` to ``u_tags.t0_set[2]``
+   * - Set-index register to the address pins of the four tag copies (T0)
+     - +423.5 ps
+     - +378.6 ps
+     - ``u_tags.t0_set[16]`` to ``u_tags.g_copy[2].u_tag.u_ram/addr_in[4]``
+   * - 1,024-bit bank read into the crossbar (D1 to X1)
+     - +323.6 ps
+     - +324.4 ps
+     - ``u_dstore.g_bank[8].u_bank.u_ram`` to ``u_xbar.x1_data[602]``
+
+An excerpt of the first path, from the clock pin of the line-address
+register to the set register::
+
+   0.4119 ^ u_addr.a2_line[269]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   0.4880 ^ u_addr.a2_line[269]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   0.5344 v rebuffer2463/Y (BUFx6f_ASAP7_75t_L)         fanout 18
+   ...      layout select and set hash, 14 cells
+   1.1399 v u_addr._40101_/Y (OR5x2_ASAP7_75t_SL)
+   1.1481 v u_addr.grp_set[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   1.2648   data required time
+   0.1166   slack (MET)
+
+The bank read leaves the SRAM 240 ps after its clock and crosses the
+field to the crossbar's first selection stage, whose first gate takes
+219 ps on the long wire::
+
+   0.3582 ^ u_dstore.g_bank[8].u_bank.u_ram/clk (fakeram_256x64)
+   0.5980 v u_dstore.g_bank[8].u_bank.u_ram/rd_out[26] (fakeram_256x64)   fanout 16
+   0.8168 v u_xbar._11846_/Y (AO332x1_ASAP7_75t_R)
+   0.9211 v u_xbar._11850_/Y (OR5x1_ASAP7_75t_R)
+   0.9236 v u_xbar.x1_data[602]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   1.2472   data required time
+   0.3236   slack (MET)
+
+``make risk-paths REV=base RISK_RUN=<sign-off folder>`` prints these
+figures and writes the full paths to ``build/base/final/risk_paths.rpt``.
+It reads the sign-off run's own parasitics and effective constraints, and
+its slack agrees with the run's endpoint table within 0.3 ps.
+
+The thin margins at hand-off are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Margin
+     - Figure
+     - Where, and what it rests on
+   * - Setup at SS, base
+     - +22.0 ps
+     - ``ldret_in[262]`` to ``u_ldret.north[262]``, a load-return input
+       against the north edge's budget of 470 ps. No SRAM is on this path.
+       The worst path that touches an SRAM has +125.4 ps (into
+       ``u_dstore.g_bank[13]``'s address pins). SRAM delays come from
+       typical-only views derated by 10%, so those paths are estimates.
+       The narrow revision has +26.1 ps, on ``u_addr.a2_line[538]``.
+   * - Hold at FF, narrow
+     - +4.5 ps
+     - ``ldret_in[97]`` to ``u_ldret.north[97]``, a load-return input with
+       a minimum input delay of 0 ps. A top that brings this input earlier
+       than the block's mean clock arrival breaks hold here. The base
+       revision has +10.5 ps.
+   * - Static drop on VSS, both revisions
+     - 2.89% of 3%
+     - Peaks at the supply pin of the FIFO register file
+       ``u_lfifo.g_slice[1]`` (x 131.2 um, y 134.9 um in the base
+       revision, 15.12 um lower in the narrow one), with slice 2 at 2.86%.
+       Standard cells see at most 1.27% (base) and 1.19% (narrow). VDD
+       peaks at 2.42% on slice 0. The macros' current comes from the
+       specification's SRAM power, so the figure is an estimate.
 
 Ports and budgets
 -----------------
