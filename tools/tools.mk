@@ -47,11 +47,14 @@ PNR_HOOKS := $(wildcard tools/hooks/*.tcl)
 PNR_CMD = BUILD_DIR=$(abspath $(BUILD)) SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v ROOT=$(ROOT) REV=$(REV) FLOW_HOOKS=$(ROOT)/tools/hooks $(LAYPNR) -exit
 
 # make eqcheck: the reference without scan outputs, then eqcheck in the real folder (it refuses links)
+# An ECO compares its own netlist with the patched RTL through EQ_NETLIST, EQ_RTL and EQ_DIR.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_NETLIST = $(realpath $(BUILD))/place/$(TOP).v
+EQ_RTL = $(RTL_FILES)
 EQ_REF_CMD = $(GATESYN) ref --top $(TOP) --lib "$(SLOW_LIBS)" --remove-port scan_out \
-  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(RTL_FILES))
+  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(EQ_RTL))
 EQ_JOB_CMD = python3 $(ROOT)/tools/eqcheck_job.py --dir $(EQ_DIR) --top $(TOP) \
-  --netlist $(realpath $(BUILD))/place/$(TOP).v --stages $(SYNTH_DIR)/stages \
+  --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
   --clocks clk_core clk_reg --hold scan_en=0 --strip-port scan_out --threads $(THREADS) --libs $(SLOW_LIBS)
 EQ_CMD = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 
