@@ -321,7 +321,7 @@ The port runs on ``clk_reg`` and uses a four-phase handshake:
 3. You lower ``reg_req``. The other inputs are then free.
 4. The block lowers ``reg_ack``. You can start the next access after that.
 
-Accesses to ``CTRL`` and to unmapped addresses never wait for the core and
+Accesses to ``CTRL``, ``ID`` and unmapped addresses never wait for the core and
 are acknowledged within four ``clk_reg`` edges of ``reg_req`` rising. The
 other registers are served by the core through a handshake across the
 clocks. While the core is out of reset and ``clk_core`` runs, they are
@@ -365,9 +365,15 @@ Register map
      - read
      - 0
      - lookups that missed
+   * - 0x14
+     - ``ID``
+     - read
+     - 0x4B54_0101
+     - 31:16 ``BLOCK`` (0x4B54), 15:8 ``MAJOR`` (1), 7:0 ``MINOR`` (1);
+       added in release 1.1
 
 Unused bits read as zero and ignore writes. Other addresses read as zero
-and ignore writes, and so do writes to ``STATUS`` and the counters. A read
+and ignore writes, and so do writes to ``STATUS``, the counters and ``ID``. A read
 of ``COMMAND`` returns zero and does nothing. A write to ``COMMAND`` carries
 out every command whose bit is set, and a write of zero does nothing.
 
@@ -377,6 +383,14 @@ through two-flop synchronizers. ``tex_req_ready`` follows a change of
 ``ENABLE`` from the fourth ``clk_core`` edge after that ``clk_reg`` edge,
 so a quad can still be accepted on any of those four edges. ``COUNT``
 takes effect after the same delay.
+
+``ID`` tells software which block and which release it is talking to.
+``BLOCK`` is 0x4B54 for every Kloof-TL1, and ``MAJOR`` and ``MINOR`` give the
+release. Both outlines of a release read the same value. Release 1.0 has no
+``ID`` register and reads zero at 0x14, so a zero there means release 1.0.
+``ID`` is a constant on the ``clk_reg`` side, so it can be read while
+``rst_core_n`` is low or ``clk_core`` is stopped, and from the first access
+after ``rst_reg_n`` is released.
 
 Counters
 ~~~~~~~~
@@ -473,7 +487,7 @@ A register access that needs the core waits while the core is in reset and
 is carried out after the release, against the state after the reset. If
 the core had already begun to answer it, the command can be carried out
 twice. Every command gives the same result when repeated, so only the
-moment differs. ``CTRL`` and unmapped accesses are unaffected by a core
+moment differs. ``CTRL``, ``ID`` and unmapped accesses are unaffected by a core
 reset.
 
 Reset of the register side alone

@@ -527,6 +527,11 @@ The register port is four-phase: the requester raises ``reg_req`` with
      - read
      - 0
      - lookups that missed
+   * - 0x14
+     - ``ID``
+     - read
+     - 0x4B54_0101
+     - 31:16 ``BLOCK`` (0x4B54), 15:8 ``MAJOR``, 7:0 ``MINOR``; release 1.1 on
 
 Other addresses read as zero and ignore writes. ``CTRL`` lies in the
 clk_reg domain, and its bits reach the core as levels through two-flop
@@ -539,8 +544,18 @@ count lookups, up to LOOKUPS per clock, wrap at 2^32, and are cleared by
 access crosses to clk_core by a four-phase handshake through two-flop
 synchronizers and is acknowledged when the core has answered. A read takes
 a snapshot of status and counters at that moment. ``INVALIDATE`` is
-acknowledged when the cache is empty (below). Accesses to ``CTRL`` and to
-unmapped addresses never wait for the core.
+acknowledged when the cache is empty (below). Accesses to ``CTRL``, ``ID``
+and unmapped addresses never wait for the core.
+
+``ID`` tells software which block and which release it talks to. The block
+code 0x4B54 is the ASCII of "KT" (Kloof texture), and ``MAJOR`` and
+``MINOR`` give the release, 1 and 1 for release 1.1. Both outlines read the
+same value. Release 1.0 has no ``ID`` register and reads zero at 0x14, so
+software takes a zero there as release 1.0. ``ID`` is constant logic into
+the read-data register on the clk_reg side, so it reads while the core is
+in reset and from the first access after ``rst_reg_n`` is released. Writes
+to it are acknowledged and ignored. Release 1.1 adds it to the signed-off
+1.0 layouts as a functional ECO, which the release notes describe.
 
 Invalidate
 ~~~~~~~~~~
