@@ -116,10 +116,15 @@ gds: final
 	@tail -n 3 $(BUILD)/final/gds.log
 
 # Release of both revisions: layout, whole sign-off with the release bars, project checks,
-# views and the pin comparison, with each step's verdict at the end
+# views and the pin comparison, with each step's verdict at the end. make signoff is release 1.1,
+# the ID register ECO on both 1.0 layouts; make signoff-1.0 judges the 1.0 layouts as before.
 RELEASE_OUT ?= build/release
 signoff:
-	@RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
+	@RELEASE=1.1 RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
+
+.PHONY: signoff-1.0
+signoff-1.0:
+	@RELEASE=1.0 RELEASE_OUT=$(RELEASE_OUT)-1.0 SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
 
 # Whole sign-off of one revision's final layout with the release bars, then the project's checks
 # A whole run took 81 to 93 minutes at twelve cores (runs/022, runs/025); the one-core
@@ -137,6 +142,10 @@ signoff-rev: gds
 # that corner's libraries
 VIEWS := $(foreach suffix,.lef .v .spef _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib,$(BUILD)/views/$(TOP)$(suffix))
 views: gds
+	@$(MAKE) --no-print-directory views-stage
+
+.PHONY: views-stage
+views-stage:
 	@$(STAGE) views $(BUILD)/views/stamp --log $(BUILD)/views/views.log \
 	  --inputs $(BUILD)/final/$(TOP).odb flow/config.tcl flow/views.tcl flow/views_mode.tcl flow/views_model.tcl $(CONSTRAINTS) \
 	  --outputs $(VIEWS) --value $(REV) -- '$(PNR_CMD) flow/views.tcl && \
@@ -167,9 +176,73 @@ project-checks-faults:
 
 # Pins of the narrow revision against the base on the north, west and east edges
 .PHONY: compare-pins compare-pins-faults
+PINS_STAGE ?= final
 compare-pins:
-	@python3 scripts/compare_pins.py build/base/final/$(TOP).def build/narrow/final/$(TOP).def
+	@python3 scripts/compare_pins.py build/base/$(PINS_STAGE)/$(TOP).def build/narrow/$(PINS_STAGE)/$(TOP).def
 
 # The pin comparison on its cases from tests/cases, each passing or failing as named
 compare-pins-faults:
 	@bash scripts/test_compare_pins.sh
+
+# Release 1.1: the ID register as a functional ECO on each revision's routed 1.0 design
+# The 1.0 RTL and testbench stay as they are; the ECO's patches are applied to a copy.
+ECO ?= id_register
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_DIR = $(BUILD)/eco
+ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -D rev=$(REV)
+.PHONY: eco-src eco-synth eco eco-gds eco-equiv eco-views eco-checks signoff-eco-rev
+
+eco-src:
+	@python3 scripts/eco_src.py --eco eco/$(ECO) --out $(ECO_BUILD)
+
+# Synthesize the patched RTL with the 1.0 script, for the equivalence of the ECO layouts
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth SYNTH_BUILD=$(ECO_BUILD) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
+
+# Add, place and route the ECO's cells on the routed 1.0 design, then refill
+eco: gds eco-src
+	@$(STAGE) eco $(ECO_DIR)/stamp --log $(ECO_DIR)/eco.log \
+	  --inputs $(BUILD)/final/$(TOP).def flow/config.tcl flow/eco.tcl eco/$(ECO)/edit.tcl $(CONSTRAINTS) \
+	  --outputs $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v --value $(REV) -- \
+	  ECO_EDIT=$(ROOT)/eco/$(ECO)/edit.tcl $(PNR_CMD) flow/eco.tcl
+	@grep '^eco:' $(ECO_DIR)/eco.log
+
+eco-gds: eco
+	@$(STAGE) eco-gds $(ECO_DIR)/gds.stamp --log $(ECO_DIR)/gds.log \
+	  --inputs $(ECO_DIR)/$(TOP).def scripts/def2gds.py \
+	  --outputs $(ECO_DIR)/$(TOP).gds --value $(REV) -- \
+	  klayout -b -r scripts/def2gds.py -rd def_file=$(ECO_DIR)/$(TOP).def -rd out=$(ECO_DIR)/$(TOP).gds \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*'
+	@tail -n 3 $(ECO_DIR)/gds.log
+
+# Prove the ECO netlist equal to the patched RTL, register by register, with scan_en held at 0
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2> /dev/null)
+eco-equiv: EQ_DIR = $(realpath $(BUILD))/eco/eqcheck
+eco-equiv: EQ_NETLIST = $(realpath $(ECO_DIR))/$(TOP).v
+eco-equiv: EQ_RTL = $(ECO_RTL)
+eco-equiv: eco
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQ_REF_CMD)
+	$(EQ_JOB_CMD)
+	$(EQ_CMD)
+
+# Hand-off views of the ECO layout, made by the views stage from a folder whose final database is the ECO's
+eco-views: eco
+	@mkdir -p $(ECO_DIR)/final
+	@ln -sfn ../$(TOP).odb $(ECO_DIR)/final/$(TOP).odb
+	@$(MAKE) --no-print-directory views-stage BUILD=$(ECO_DIR) REV=$(REV)
+
+# Project checks of the ECO layout, with the patched RTL for the reset check
+eco-checks: eco eco-src
+	@CHECK_STAGE=eco RTL_ROOT=$(ECO_SRC) PNR_CMD='$(PNR_CMD)' SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	  bash scripts/project_checks.sh $(BUILD) $(REV)
+
+# Whole sign-off of one revision's ECO layout with the release bars, then the project's checks
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco-$(REV)
+ECO_SIGNOFF_CHECKS ?= $(MAKE) eco-checks REV=$(REV)
+signoff-eco-rev: eco-gds eco-synth
+	$(ECO_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+	$(if $(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_CHECKS))

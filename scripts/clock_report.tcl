@@ -33,7 +33,7 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Extract a routed layout, estimate a placed one
-if {$stage in {route final}} {
+if {$stage in {route final eco}} {
   puts "clock_report: extracting the routed wires"
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set parasitics extracted

@@ -4,7 +4,7 @@
 set -u
 build=$1
 rev=${2:-base}
-work=build/checks/$rev
+work=build/checks/$rev${CHECK_STAGE:+-$CHECK_STAGE}
 top=kloof_tl1
 mkdir -p "$work"
 passed=0
@@ -26,9 +26,9 @@ step() {
   fi
 }
 
-# Find the latest layout and netlist
+# Find the latest layout and netlist, or those of CHECK_STAGE (eco for the release 1.1 layout)
 layout=""
-for stage in final route cts place; do
+for stage in ${CHECK_STAGE:-final route cts place}; do
   if [ -f "$build/$stage/$top.def" ]; then
     layout=$build/$stage/$top.def
     break
@@ -36,15 +36,16 @@ for stage in final route cts place; do
 done
 netlist=$build/place/$top.v
 [ -f "$build/final/$top.v" ] && netlist=$build/final/$top.v
+[ -n "${CHECK_STAGE:-}" ] && netlist=$build/$CHECK_STAGE/$top.v
 echo "project_checks: layout ${layout:-missing}, netlist $netlist"
 
 step scan_shift python3 scripts/scan_shift.py --netlist "$netlist" --chains "$build/place/scan_chains.txt" --work "$work/scan_shift"
-step reset_rtl python3 scripts/reset_check.py --work "$work/reset_rtl"
-step reset_netlist python3 scripts/reset_check.py --work "$work/reset_netlist" --netlist "$netlist"
+step reset_rtl python3 scripts/reset_check.py --work "$work/reset_rtl" --rtl-root "${RTL_ROOT:-.}"
+step reset_netlist python3 scripts/reset_check.py --work "$work/reset_netlist" --rtl-root "${RTL_ROOT:-.}" --netlist "$netlist"
 step check_vt python3 scripts/check_vt.py "${layout:-$build/place/$top.def}"
 step check_utilization openroad -python -exit scripts/check_utilization.py --def "${layout:-$build/place/$top.def}" \
   --synth "${SYNTH_NETLIST:-$build/synth/$top.v}" --rev "$rev"
-step clock_report env $PNR_CMD scripts/clock_report.tcl
+step clock_report env CLOCK_STAGE="${CHECK_STAGE:-}" $PNR_CMD scripts/clock_report.tcl
 
 [ -n "$failures" ] && echo "project_checks: failed:$failures"
 echo "$passed passed, $failed failed"
