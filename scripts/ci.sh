@@ -24,10 +24,43 @@ step() {
   fi
 }
 
+# Start a step in the background, and take its verdict when it ends
+background() {
+  local name=$1
+  shift
+  echo "ci: $name started in the background"
+  ( started=$SECONDS; "$@" > "build/ci/$name.log" 2>&1; echo "$? $((SECONDS - started))" > "build/ci/$name.status" ) &
+}
+collect() {
+  local name=$1
+  wait
+  local status seconds
+  read -r status seconds < "build/ci/$name.status" || status=1
+  if [ "$status" = 0 ]; then
+    echo "ci: $name passed (${seconds} s)"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
 mkdir -p build/ci
-step signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
+rm -f build/ci/*.status
+
+# Front-end checks of the release 1.1 design: the 1.0 RTL and testbench with the ECO's patches
+step eco-src make eco-src
+background signoff-front signoff run signoff/kloof_tl1_eco.toml -D rev=$rev \
+  --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 step model-tests python3 -m pytest -q tests/test_model.py
-step tb-watch env BUILD=build/tb-watch bash tb/run.sh "+test=fifo_full"
+step tb-watch env BUILD=$PWD/build/tb-watch JOBS=4 bash build/eco/src/tb/run.sh "+test=fifo_full"
+
+# The 1.0 testbench still passes on the 1.0 RTL, where 0x14 reads zero
+step tb-1.0 env BUILD=build/tb-1.0 JOBS=4 bash tb/run.sh "+test=invalidate" "+test=reg_reset"
+
+# The 1.0 flow through placement
 step synth make synth REV=$rev
 step floorplan make floorplan REV=$rev
 step pdn make pdn REV=$rev
@@ -37,6 +70,7 @@ step equiv make equiv REV=$rev
 step check-floorplan make check-floorplan REV=$rev
 step check-floorplan-cases bash scripts/test_check_floorplan.sh "$build" "$rev"
 step compare-pins-cases make compare-pins-faults
+collect signoff-front
 
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
