@@ -259,3 +259,56 @@ views and the documents. None changes the RTL or the layout.
      - The specification's "Size" section gives the first synthesis
        counts, the largest units and the reason for four lookups.
      - runs/001
+
+Release 1.1 review
+------------------
+
+The plan for the ``ID`` register ECO was reviewed before the ECO was
+written. Its findings E1 to E4 concern the ECO's timing, its spare logic,
+its targets and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The ECO's route and refill can move 1.0 wires that no repair then
+       checks. The new gates feed ``u_regs.reg_rdata``, which ends both
+       clk_reg paths and the read-data crossing bounded to one clk_core
+       period, and the base revision's worst hold path at FF (+10.5 ps)
+       ends there.
+     - serious
+     - Timing after the ECO is judged on every endpoint, in both modes
+       and at every corner, on the ECO layout's own extraction. The ECO
+       stage reports the worst paths per corner and into ``reg_rdata``,
+       and the run record sets each mode's and corner's worst slack before
+       and after.
+     - the ECO's sign-off of both revisions, run 031
+   * - E2
+     - Spare tie pairs for a later metal-only change would not survive
+       synthesis, which folds constants across the hierarchy.
+     - minor
+     - No spare ties. The ``ID`` value is plain constant logic in gates
+       that the ECO adds.
+     - equivalence of each ECO netlist with the patched RTL, runs 030
+       and 031
+   * - E3
+     - The ECO's own targets are not locked, so they could be loosened.
+     - minor
+     - None in the locked limits, which the ECO's configuration includes
+       unchanged. The configuration gives the reason beside each bound, and
+       the run record gives the figures.
+     - the frozen and goals items of the ECO's sign-off, run 031
+   * - E4
+     - CI would check only the frozen 1.0 RTL and testbench, so a broken
+       patch would be seen only by the release.
+     - minor
+     - CI applies the patches and runs the front-end checks (lock, design,
+       bench, coverage, mutants) and the testbench watch on the patched
+       design. The 1.0 testbench still runs on the 1.0 RTL.
+     - CI steps ``eco-src``, ``signoff-front``, ``tb-watch`` and ``tb-1.0``

@@ -23,8 +23,10 @@ Rebuild
 
 The flow ran every stage from synthesis to GDS for both revisions. The
 final DEF files are byte for byte those of run 020 (SHA-256 of the base
-revision's ``388e6cfd...5d7a52``, of the narrow revision's
-``37956390...67a6c1``). The GDS files differ only in their header's time
+revision's
+``388e6cfdd1bf05995ce369813b08b2bc252e3c8705247afa5be3e0ca865d7a52``, of the narrow revision's
+``379563902f1e0bc4da85072f2338106f6fd6d59d034b29998dfb4332e0e9e88a``; the narrow hash was misquoted here as ending in 67a6c1 until
+release 1.1). The GDS files differ only in their header's time
 stamp. The tree stage printed the same lines as run 020, among them port
 registers within 7.9 ps of the mean at SS before the SRAM clocks are hung
 (12.9 ps for the narrow revision) and 9,194 hold buffers for the base.

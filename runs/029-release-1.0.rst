@@ -49,8 +49,10 @@ row in ``runs/signoff.csv``. The goals check now holds the outline goal
 (``die_area_um2`` at most 72,261 um2) for both revisions.
 
 The final DEF files are byte for byte those of run 020 (SHA-256 of the base
-revision's ``388e6cfd...5d7a52``, of the narrow revision's
-``37956390...67a6c1``), so every layout figure of runs 020 to 026 stands.
+revision's
+``388e6cfdd1bf05995ce369813b08b2bc252e3c8705247afa5be3e0ca865d7a52``, of the narrow revision's
+``379563902f1e0bc4da85072f2338106f6fd6d59d034b29998dfb4332e0e9e88a``; the narrow hash was misquoted here as ending in 67a6c1 until
+release 1.1), so every layout figure of runs 020 to 026 stands.
 
 Figures against the record
 --------------------------

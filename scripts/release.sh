@@ -1,6 +1,8 @@
 #!/bin/bash
 # Kloof-TL1 release of both revisions
 #
+# RELEASE=1.1 (the default) rebuilds the 1.0 layouts, applies the ID register ECO to each and
+# signs off the ECO layouts; RELEASE=1.0 signs off the 1.0 layouts as release 1.0 did.
 # The narrow revision's sign-off starts once the base run has passed its design rule check,
 # because two whole runs side by side ran out of memory on a 47 GB machine. Every step's
 # output goes to RELEASE_OUT, and the verdicts are printed at the end.
@@ -10,10 +12,40 @@ cd "$(dirname "$0")/.."
 
 OUT=${RELEASE_OUT:-build/release}
 JOBS=${SIGNOFF_JOBS:-12}
+RELEASE=${RELEASE:-1.1}
 REVISIONS=(base narrow)
 mkdir -p "$OUT"
 rm -f "$OUT"/*.log
 started=$(date +%s)
+
+# Targets of each release
+case $RELEASE in
+  1.0)
+    layout_target=gds
+    signoff_target=signoff-rev
+    signoff_settings="SIGNOFF_CHECKS="
+    signoff_name=kloof_tl1
+    views_target=views
+    checks_target=project-checks
+    pins_stage=final
+    equiv_target=
+    ;;
+  1.1)
+    layout_target=eco-gds
+    signoff_target=signoff-eco-rev
+    signoff_settings="ECO_SIGNOFF_CHECKS="
+    signoff_name=kloof_tl1_eco
+    views_target=eco-views
+    checks_target=eco-checks
+    pins_stage=eco
+    equiv_target=eco-equiv
+    ;;
+  *)
+    echo "release: RELEASE must be 1.0 or 1.1, not $RELEASE"
+    exit 2
+    ;;
+esac
+echo "release: $RELEASE"
 
 declare -A verdict
 order=()
@@ -52,7 +84,7 @@ signoff_verdict() {
 }
 
 # Build the base layout
-step layout-base make gds REV=base
+step layout-base make $layout_target REV=base
 
 # Start the base sign-off
 for rev in "${REVISIONS[@]}"; do
@@ -62,23 +94,35 @@ done
 base_pid=
 if [ "${verdict[layout-base]}" = PASS ]; then
   echo "release: $(elapsed) signoff-base started"
-  make signoff-rev REV=base SIGNOFF_JOBS="$JOBS" SIGNOFF_CHECKS= \
-    SIGNOFF_OUT=build/signoff/kloof_tl1-base > "$OUT/signoff-base.log" 2>&1 &
+  make $signoff_target REV=base SIGNOFF_JOBS="$JOBS" $signoff_settings \
+    SIGNOFF_OUT=build/signoff/$signoff_name-base ECO_SIGNOFF_OUT=build/signoff/$signoff_name-base \
+    > "$OUT/signoff-base.log" 2>&1 &
   base_pid=$!
 fi
 
-# Build the narrow layout and the views while the base run reads its layout
-step layout-narrow make gds REV=narrow
+# Build the narrow layout, the views and the equivalence proofs while the base run reads its layout
+step layout-narrow make $layout_target REV=narrow
+if [ "$RELEASE" = 1.1 ]; then
+  step hash-1.0 sha256sum -c runs/release-1.0.sha256
+fi
+for rev in "${REVISIONS[@]}"; do
+  if [ "${verdict[layout-$rev]}" = PASS ] && [ -n "$equiv_target" ]; then
+    step "equiv-$rev" make $equiv_target REV=$rev
+  elif [ -n "$equiv_target" ]; then
+    order+=("equiv-$rev")
+    verdict[equiv-$rev]="not run"
+  fi
+done
 for rev in "${REVISIONS[@]}"; do
   if [ "${verdict[layout-$rev]}" = PASS ]; then
-    step "views-$rev" make views REV=$rev
+    step "views-$rev" make $views_target REV=$rev
   else
     order+=("views-$rev")
     verdict[views-$rev]="not run"
   fi
 done
 if [ "${verdict[layout-base]}" = PASS ] && [ "${verdict[layout-narrow]}" = PASS ]; then
-  step compare-pins make compare-pins
+  step compare-pins make compare-pins PINS_STAGE=$pins_stage
 else
   order+=(compare-pins)
   verdict[compare-pins]="not run"
@@ -92,8 +136,9 @@ if [ "${verdict[layout-narrow]}" = PASS ]; then
     sleep 30
   done
   echo "release: $(elapsed) signoff-narrow started"
-  make signoff-rev REV=narrow SIGNOFF_JOBS="$JOBS" SIGNOFF_CHECKS= \
-    SIGNOFF_OUT=build/signoff/kloof_tl1-narrow > "$OUT/signoff-narrow.log" 2>&1 &
+  make $signoff_target REV=narrow SIGNOFF_JOBS="$JOBS" $signoff_settings \
+    SIGNOFF_OUT=build/signoff/$signoff_name-narrow ECO_SIGNOFF_OUT=build/signoff/$signoff_name-narrow \
+    > "$OUT/signoff-narrow.log" 2>&1 &
   narrow_pid=$!
 fi
 
@@ -105,7 +150,7 @@ for rev in "${REVISIONS[@]}"; do
     signoff_verdict "signoff-$rev" $?
   fi
   if [ "${verdict[layout-$rev]}" = PASS ]; then
-    step "checks-$rev" make project-checks REV=$rev
+    step "checks-$rev" make $checks_target REV=$rev
   else
     order+=("checks-$rev")
     verdict[checks-$rev]="not run"
