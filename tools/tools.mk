@@ -51,11 +51,12 @@ PNR_CMD = BUILD_DIR=$(abspath $(BUILD)) SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v ROOT
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_NETLIST = $(realpath $(BUILD))/place/$(TOP).v
 EQ_RTL = $(RTL_FILES)
+EQ_BUDGET = 1500
 EQ_REF_CMD = $(GATESYN) ref --top $(TOP) --lib "$(SLOW_LIBS)" --remove-port scan_out \
   -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(EQ_RTL))
 EQ_JOB_CMD = python3 $(ROOT)/tools/eqcheck_job.py --dir $(EQ_DIR) --top $(TOP) \
   --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
-  --clocks clk_core clk_reg --hold scan_en=0 --strip-port scan_out --threads $(THREADS) --libs $(SLOW_LIBS)
+  --clocks clk_core clk_reg --budget $(EQ_BUDGET) --hold scan_en=0 --strip-port scan_out --threads $(THREADS) --libs $(SLOW_LIBS)
 EQ_CMD = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 
 # make tools-check: every program that the flow and the checks run is installed
