@@ -206,7 +206,7 @@ eco-synth: eco-src
 eco: gds eco-src
 	@$(STAGE) eco $(ECO_DIR)/stamp --log $(ECO_DIR)/eco.log \
 	  --inputs $(BUILD)/final/$(TOP).def flow/config.tcl flow/eco.tcl eco/$(ECO)/edit.tcl $(CONSTRAINTS) \
-	  --outputs $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v --value $(REV) -- \
+	  --outputs $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP)_logic.v --value $(REV) -- \
 	  ECO_EDIT=$(ROOT)/eco/$(ECO)/edit.tcl $(PNR_CMD) flow/eco.tcl
 	@grep '^eco:' $(ECO_DIR)/eco.log
 
@@ -218,11 +218,13 @@ eco-gds: eco
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*'
 	@tail -n 3 $(ECO_DIR)/gds.log
 
-# Prove the ECO netlist equal to the patched RTL, register by register, with scan_en held at 0
+# Prove the ECO netlist without fill and taps equal to the patched RTL, with scan_en held at 0 as
+# the 1.0 proof does; the route leaves more to search than placement, so the budget is longer
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2> /dev/null)
 eco-equiv: EQ_DIR = $(realpath $(BUILD))/eco/eqcheck
-eco-equiv: EQ_NETLIST = $(realpath $(ECO_DIR))/$(TOP).v
+eco-equiv: EQ_NETLIST = $(realpath $(ECO_DIR))/$(TOP)_logic.v
 eco-equiv: EQ_RTL = $(ECO_RTL)
+eco-equiv: EQ_BUDGET = 3600
 eco-equiv: eco
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF_CMD)

@@ -137,6 +137,17 @@ write_db $eco_dir/$design.odb
 write_def $eco_dir/$design.def
 write_verilog $eco_dir/$design.v
 
+# Write the netlist again without fill, decap and tap cells, for the equivalence proof
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $eco_dir/${design}_logic.v
+
 # Time the result on extracted wires at each corner, with the M8 and M9 resistance of the
 # extraction rules, as the final stage does
 set_layer_rc -layer M8 -resistance 8.4e-3

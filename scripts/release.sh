@@ -15,7 +15,7 @@ JOBS=${SIGNOFF_JOBS:-12}
 RELEASE=${RELEASE:-1.1}
 REVISIONS=(base narrow)
 mkdir -p "$OUT"
-rm -f "$OUT"/*.log
+rm -f "$OUT"/*.log "$OUT"/*.verdict
 started=$(date +%s)
 
 # Targets of each release
@@ -105,14 +105,22 @@ step layout-narrow make $layout_target REV=narrow
 if [ "$RELEASE" = 1.1 ]; then
   step hash-1.0 sha256sum -c runs/release-1.0.sha256
 fi
-for rev in "${REVISIONS[@]}"; do
-  if [ "${verdict[layout-$rev]}" = PASS ] && [ -n "$equiv_target" ]; then
-    step "equiv-$rev" make $equiv_target REV=$rev
-  elif [ -n "$equiv_target" ]; then
-    order+=("equiv-$rev")
-    verdict[equiv-$rev]="not run"
-  fi
-done
+
+# Prove the ECO netlists in the background, one revision after the other
+equiv_pid=
+if [ -n "$equiv_target" ]; then
+  echo "release: $(elapsed) equivalence started"
+  (
+    for rev in "${REVISIONS[@]}"; do
+      if [ "${verdict[layout-$rev]}" = PASS ] && make $equiv_target REV=$rev > "$OUT/equiv-$rev.log" 2>&1; then
+        echo PASS > "$OUT/equiv-$rev.verdict"
+      else
+        echo FAIL > "$OUT/equiv-$rev.verdict"
+      fi
+    done
+  ) &
+  equiv_pid=$!
+fi
 for rev in "${REVISIONS[@]}"; do
   if [ "${verdict[layout-$rev]}" = PASS ]; then
     step "views-$rev" make $views_target REV=$rev
@@ -156,6 +164,16 @@ for rev in "${REVISIONS[@]}"; do
     verdict[checks-$rev]="not run"
   fi
 done
+
+# Take the equivalence verdicts
+if [ -n "$equiv_pid" ]; then
+  wait "$equiv_pid"
+  for rev in "${REVISIONS[@]}"; do
+    order+=("equiv-$rev")
+    verdict[equiv-$rev]=$(cat "$OUT/equiv-$rev.verdict" 2> /dev/null || echo "no verdict")
+    echo "release: $(elapsed) equiv-$rev ${verdict[equiv-$rev]} (log $OUT/equiv-$rev.log)"
+  done
+fi
 
 # Print the verdicts
 echo
