@@ -192,7 +192,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_DIR = $(BUILD)/eco
 ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -D rev=$(REV)
-.PHONY: eco-src eco-synth eco eco-gds eco-equiv eco-views eco-checks signoff-eco-rev
+.PHONY: eco-src eco-synth eco eco-gds eco-equiv eco-views eco-checks eco-image signoff-eco-rev
 
 eco-src:
 	@python3 scripts/eco_src.py --eco eco/$(ECO) --out $(ECO_BUILD)
@@ -251,3 +251,10 @@ SIGNOFF_RECORD ?=
 signoff-eco-rev: eco-gds eco-synth
 	$(ECO_SIGNOFF) --release $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 	$(if $(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_CHECKS))
+
+# Draw the ECO area of the base revision: new cells in one color, the read-data registers in another
+eco-image: eco
+	@mkdir -p $(ECO_DIR)/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/$(TOP).def IMAGE_DIR=$(abspath $(ECO_DIR))/image \
+	  BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) openroad -exit flow/image_eco.tcl
+	convert $(ECO_DIR)/image/eco_area.png -colors 32 $(IMAGE_PNG_OPTIONS) PNG8:doc/eco_area$(if $(filter base,$(REV)),,_$(REV)).png
