@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lay out an eqcheck job: the netlist without its scan outputs, the synthesis stages, the job file."""
+"""Lay out an eqcheck job: the netlist without its scan outputs, the synthesis stages or a golden netlist, the job file."""
 
 import argparse
 import os
@@ -14,7 +14,14 @@ def strip_port(text, port):
         raise SystemExit(f"eqcheck_job: no output {port} in the netlist")
     width = (declared.group(1) or "").strip()
     text = text[:declared.start()] + f"  wire {width} {port}_unread;\n" + text[declared.end():]
-    text = re.sub(r"\b" + re.escape(port) + r"\s*,\s*", "", text, count=1)
+    header = re.search(r"^\s*module\s+\S+\s*\((.*?)\);", text, flags=re.M | re.S)
+    if not header:
+        raise SystemExit("eqcheck_job: no module header in the netlist")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        raise SystemExit(f"eqcheck_job: {port} is not in the module header")
+    ports.remove(port)
+    text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
     text = re.sub(r"^\s*assign\s+" + re.escape(port) + r"(\[\d+\])?\s*=[^;]*;\s*\n", "", text, flags=re.M)
     text = re.sub(r"\b" + re.escape(port) + r"(?=\s*[\[)])", port + "_unread", text)
     return text
@@ -32,6 +39,8 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=1500)
     parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--golden", help="a netlist that stands as the golden design in place of the RTL reference")
+    parser.add_argument("--boxes", help="the reference's box file, for a golden netlist")
     options = parser.parse_args()
 
     inputs = os.path.join(options.dir, "in")
@@ -46,6 +55,19 @@ def main():
         handle.write(netlist)
     print(f"eqcheck_job: netlist without {' '.join(options.strip_port)} in {inputs}/net.v")
 
+    # A golden netlist keeps every register by name, so it is compared register by register
+    golden = "in/ref.v"
+    if options.golden:
+        with open(options.golden) as handle:
+            text = handle.read()
+        for port in options.strip_port:
+            text = strip_port(text, port)
+        with open(os.path.join(inputs, "golden.v"), "w") as handle:
+            handle.write(text)
+        shutil.copyfile(options.boxes, os.path.join(inputs, "ref.v.boxes"))
+        golden = "in/golden.v"
+        print(f"eqcheck_job: golden netlist in {inputs}/golden.v")
+
     hints = []
     if options.stages:
         target = os.path.join(inputs, "stages")
@@ -56,12 +78,13 @@ def main():
     constants = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in options.hold))
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: {options.top}",
         f"verilog_design2_top: {options.top}",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in options.libs) + "]",
         "mode: replace",
+        *(["registers: paired"] if options.golden else []),
         "golden_x: free",
         "coarse_cells: true",
         "clock: [" + ", ".join(options.clocks) + "]",

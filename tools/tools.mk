@@ -52,12 +52,18 @@ EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_NETLIST = $(realpath $(BUILD))/place/$(TOP).v
 EQ_RTL = $(RTL_FILES)
 EQ_BUDGET = 1500
+EQ_STAGES = $(SYNTH_DIR)/stages
 EQ_REF_CMD = $(GATESYN) ref --top $(TOP) --lib "$(SLOW_LIBS)" --remove-port scan_out \
   -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(EQ_RTL))
 EQ_JOB_CMD = python3 $(ROOT)/tools/eqcheck_job.py --dir $(EQ_DIR) --top $(TOP) \
-  --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
+  --netlist $(EQ_NETLIST) --stages $(EQ_STAGES) \
   --clocks clk_core clk_reg --budget $(EQ_BUDGET) --hold scan_en=0 --strip-port scan_out --threads $(THREADS) --libs $(SLOW_LIBS)
 EQ_CMD = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# An ECO netlist against the synthesized netlist of its patched RTL, register by register
+EQ_PAIRED_JOB_CMD = python3 $(ROOT)/tools/eqcheck_job.py --dir $(EQ_DIR) --top $(TOP) \
+  --netlist $(EQ_NETLIST) --golden $(EQ_GOLDEN) --boxes $(EQ_BOXES) \
+  --clocks clk_core clk_reg --budget $(EQ_BUDGET) --hold scan_en=0 --strip-port scan_out --threads $(THREADS) --libs $(SLOW_LIBS)
 
 # make tools-check: every program that the flow and the checks run is installed
 TOOL_PROGRAMS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) openroad signoff verilator
