@@ -192,7 +192,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_DIR = $(BUILD)/eco
 ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -D rev=$(REV)
-.PHONY: eco-src eco-synth eco eco-gds eco-equiv eco-views eco-checks eco-image signoff-eco-rev
+.PHONY: eco-src eco-synth eco eco-gds eco-equiv-synth eco-equiv eco-views eco-checks eco-image signoff-eco-rev
 
 eco-src:
 	@python3 scripts/eco_src.py --eco eco/$(ECO) --out $(ECO_BUILD)
@@ -218,17 +218,28 @@ eco-gds: eco
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*'
 	@tail -n 3 $(ECO_DIR)/gds.log
 
-# Prove the ECO netlist without fill and taps equal to the patched RTL, with scan_en held at 0 as
-# the 1.0 proof does; the route leaves more to search than placement, so the budget is longer
+# Prove the ECO netlist equal to the patched RTL in two steps, with scan_en held at 0: the
+# patched RTL against its synthesis, as make equiv does for the placed netlist, then that
+# synthesis against the ECO netlist without fill and taps, register by register. The checker
+# found no relation between the RTL and a routed netlist within an hour (runs/030).
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2> /dev/null)
-eco-equiv: EQ_DIR = $(realpath $(BUILD))/eco/eqcheck
-eco-equiv: EQ_NETLIST = $(realpath $(ECO_DIR))/$(TOP)_logic.v
-eco-equiv: EQ_RTL = $(ECO_RTL)
-eco-equiv: EQ_BUDGET = 3600
-eco-equiv: eco
+eco-equiv-synth: EQ_DIR = $(realpath $(ECO_BUILD))/eqcheck
+eco-equiv-synth: EQ_NETLIST = $(realpath $(ECO_BUILD))/synth/$(TOP).v
+eco-equiv-synth: EQ_RTL = $(ECO_RTL)
+eco-equiv-synth: EQ_STAGES = $(realpath $(ECO_BUILD))/synth/stages
+eco-equiv-synth: eco-synth
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF_CMD)
 	$(EQ_JOB_CMD)
+	$(EQ_CMD)
+
+eco-equiv: EQ_DIR = $(realpath $(BUILD))/eco/eqcheck
+eco-equiv: EQ_NETLIST = $(realpath $(ECO_DIR))/$(TOP)_logic.v
+eco-equiv: EQ_GOLDEN = $(realpath $(ECO_BUILD))/synth/$(TOP).v
+eco-equiv: EQ_BOXES = $(realpath $(ECO_BUILD))/eqcheck/in/ref.v.boxes
+eco-equiv: eco eco-equiv-synth
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQ_PAIRED_JOB_CMD)
 	$(EQ_CMD)
 
 # Hand-off views of the ECO layout, made by the views stage from a folder whose final database is the ECO's
