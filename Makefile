@@ -220,8 +220,8 @@ eco-gds: eco
 
 # Prove the ECO netlist equal to the patched RTL in two steps, with scan_en held at 0: the
 # patched RTL against its synthesis, as make equiv does for the placed netlist, then that
-# synthesis against the ECO netlist without fill and taps, register by register. The checker
-# found no relation between the RTL and a routed netlist within an hour (runs/030).
+# synthesis against the ECO netlist without fill and taps, register by register. Against the
+# RTL directly the checker gave no answer on the routed netlist (runs/030).
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2> /dev/null)
 eco-equiv-synth: EQ_DIR = $(realpath $(ECO_BUILD))/eqcheck
 eco-equiv-synth: EQ_NETLIST = $(realpath $(ECO_BUILD))/synth/$(TOP).v
