@@ -137,6 +137,12 @@ revision:
   was found; name the reset`` after 17 minutes, with differing points in the
   address and tag units, which the ECO does not touch.
 
+These jobs took their hints from the 1.0 synthesis, whose stages name the
+reference's points as the 1.0 RTL gives them; the patched RTL numbers them
+differently, so the hints paired the wrong points. The same job on the
+routed 1.0 netlist against the 1.0 RTL, with the same hints, ended
+``EQUIVALENT (exit 0)`` in two minutes.
+
 ``make eco-equiv`` therefore proves the ECO in two steps, which together
 give the ECO netlist equal to the patched RTL:
 
