@@ -29,3 +29,18 @@ kloof_tl1-narrow,setup_slack_ns,0.026134
 kloof_tl1-narrow,synth_cells,87812
 kloof_tl1-narrow,timed_endpoints,71878
 kloof_tl1-narrow,wire_length_um,1.23206e+06
+kloof_tl1_eco-base,bench_hit_latency_cycles,13
+kloof_tl1_eco-base,bench_hit_quads_per_kcycle,1000
+kloof_tl1_eco-base,cell_area_um2,16145.6
+kloof_tl1_eco-base,core_area_um2,69816
+kloof_tl1_eco-base,die_area_um2,72260.8
+kloof_tl1_eco-base,excepted_endpoints,192
+kloof_tl1_eco-base,exceptions,14
+kloof_tl1_eco-base,hold_slack_ns,0.010417
+kloof_tl1_eco-base,max_delays_ns,0.943
+kloof_tl1_eco-base,period_ns,0.943
+kloof_tl1_eco-base,power_mw,199.963
+kloof_tl1_eco-base,setup_slack_ns,0.021959
+kloof_tl1_eco-base,synth_cells,86773
+kloof_tl1_eco-base,timed_endpoints,71878
+kloof_tl1_eco-base,wire_length_um,1.22539e+06
