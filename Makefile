@@ -120,7 +120,7 @@ gds: final
 # the ID register ECO on both 1.0 layouts; make signoff-1.0 judges the 1.0 layouts as before.
 RELEASE_OUT ?= build/release
 signoff:
-	@RELEASE=1.1 RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) bash scripts/release.sh
+	@RELEASE=1.1 RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
 
 .PHONY: signoff-1.0
 signoff-1.0:
@@ -256,11 +256,8 @@ eco-checks: eco eco-src
 # Whole sign-off of one revision's ECO layout with the release bars, then the project's checks
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco-$(REV)
 ECO_SIGNOFF_CHECKS ?= $(MAKE) eco-checks REV=$(REV)
-# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, as the first release of
-# a configuration must
-SIGNOFF_RECORD ?=
 signoff-eco-rev: eco-gds eco-synth
-	$(ECO_SIGNOFF) --release $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+	$(ECO_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 	$(if $(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_CHECKS))
 
 # Draw the ECO area of the base revision: new cells in one color, the read-data registers in another

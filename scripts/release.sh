@@ -33,7 +33,7 @@ case $RELEASE in
   1.1)
     layout_target=eco-gds
     signoff_target=signoff-eco-rev
-    signoff_settings="ECO_SIGNOFF_CHECKS= SIGNOFF_RECORD=${SIGNOFF_RECORD:-}"
+    signoff_settings="ECO_SIGNOFF_CHECKS="
     signoff_name=kloof_tl1_eco
     views_target=eco-views
     checks_target=eco-checks
