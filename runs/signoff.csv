@@ -44,3 +44,18 @@ kloof_tl1_eco-base,setup_slack_ns,0.021959
 kloof_tl1_eco-base,synth_cells,86773
 kloof_tl1_eco-base,timed_endpoints,71878
 kloof_tl1_eco-base,wire_length_um,1.22539e+06
+kloof_tl1_eco-narrow,bench_hit_latency_cycles,13
+kloof_tl1_eco-narrow,bench_hit_quads_per_kcycle,1000
+kloof_tl1_eco-narrow,cell_area_um2,15832.4
+kloof_tl1_eco-narrow,core_area_um2,64133.3
+kloof_tl1_eco-narrow,die_area_um2,66512.8
+kloof_tl1_eco-narrow,excepted_endpoints,192
+kloof_tl1_eco-narrow,exceptions,14
+kloof_tl1_eco-narrow,hold_slack_ns,0.004545
+kloof_tl1_eco-narrow,max_delays_ns,0.943
+kloof_tl1_eco-narrow,period_ns,0.943
+kloof_tl1_eco-narrow,power_mw,199.26
+kloof_tl1_eco-narrow,setup_slack_ns,0.026134
+kloof_tl1_eco-narrow,synth_cells,86773
+kloof_tl1_eco-narrow,timed_endpoints,71878
+kloof_tl1_eco-narrow,wire_length_um,1.23219e+06
