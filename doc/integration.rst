@@ -66,6 +66,24 @@ release 1.0 was built by run 029 (``runs/029-release-1.0.rst``).
      - functional
      - timing model for hold
 
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the ``ID`` register to both 1.0 layouts as a functional
+ECO. ``make eco-views REV=base`` (or ``REV=narrow``) writes the same nine
+views from the ECO layout into ``build/base/eco/views/`` and
+``build/narrow/eco/views/``, and ``make eco-gds`` writes the GDS to
+``build/base/eco/kloof_tl1.gds`` and ``build/narrow/eco/kloof_tl1.gds``.
+Take the 1.1 views in place of the 1.0 views. The ports, pins, outline,
+clock tree and every 1.0 cell's place are unchanged (the ``frozen`` check
+of run 031), so the abstract matches the 1.0 abstract and the floorplan of
+the top needs no change. The netlist and parasitics hold 37 more cells in
+front of the read-data register, and the timing models and constraints
+are written from the ECO layout. The worst slack of every mode and corner
+is within 0.1 ps of release 1.0 (run 031). The views of both revisions
+were built by the first release 1.1 attempt, from a clean clone of commit
+5fefa59 (run 031).
+
 Timing models
 -------------
 

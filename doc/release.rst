@@ -1,12 +1,84 @@
-Kloof-TL1 release 1.0
-=====================
+Kloof-TL1 releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 adds a read-only ``ID`` register at 0x14 (0x4B54_0101: block
+code 0x4B54, major 1, minor 1), so that software can tell the block and
+its release apart. A 1.0 block reads zero there. Nothing else changes at
+the ports or registers (``doc/interface.rst``).
+
+The register is brought into both signed-off 1.0 layouts as a functional
+ECO, so that their placement, clock tree, scan chains and routing stay as
+they are:
+
+- The 1.0 RTL, testbench, constraints and flow scripts are unchanged, and
+  ``make`` still rebuilds the 1.0 final DEF files with the SHA-256 of
+  ``runs/release-1.0.sha256``.
+- The RTL and testbench changes are the patches in ``eco/id_register/``,
+  which ``make eco-src`` applies to a copy under ``build/eco/``.
+- ``make eco`` runs ``flow/eco.tcl`` with the netlist edit
+  ``eco/id_register/edit.tcl`` on each revision's routed 1.0 database. It
+  adds 37 gates in front of the 32 read-data registers (no flops), places
+  them in sites freed of fill and decap cells beside those registers,
+  routes the new and changed nets, refills and writes DEF, GDS and the
+  netlist (``runs/030-id-register-eco.rst``).
+- ``make eco-equiv`` proves each ECO netlist equal to the patched RTL, in
+  two steps through the patched RTL's synthesis, the second register by
+  register.
+- ``signoff/kloof_tl1_eco.toml`` signs off the ECO layouts with the same
+  locked limits, a ``[frozen]`` table against each revision's 1.0 final
+  DEF and the ECO's own goals: no 1.0 cell moved, removed or resized, at
+  most 37 cells added and 100 nets rerouted.
+
+Release 1.0 has no spare cells, so this is not a metal-only change: the new
+cells stand where fill and decap cells stood, and the base layers change
+there. Figure ``doc/eco_area.png`` shows the ECO area of the base revision,
+with the new cells green, the read-data registers cyan and the new and
+reconnected nets yellow.
+
+.. image:: eco_area.png
+   :width: 600
+
+Run 031 signed off the ECO layouts. The base revision's has ``SIGNOFF
+PASS`` from a whole run with the release bars (30 checks, with the record
+and the goals), and the narrow revision's from a whole run that wrote its
+record (29 checks). In both, ``frozen`` finds no 1.0 cell moved, removed
+or resized, 37 cells added and 83 or 84 nets rerouted, and every worst path
+of each mode and corner starts and ends where it did in release 1.0, within
+0.1 ps. A clean clone of commit 5fefa59 rebuilt both 1.0 layouts to the
+recorded DEF files, applied the ECO to each and passed the views, the pin
+comparison (0 moved) and the project's checks on both ECO layouts.
+
+Release 1.1 is not yet complete. The narrow revision's run with the
+release bars and the release run itself (``make signoff`` from a clean
+clone) are still to be made. The first release attempt stopped at its
+sign-off step, because sign-off compares a release with the record and the
+ECO configuration had none (run 031).
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The weaknesses of release 1.0 below stand unchanged, with the same six
+  mutant survivors, since the ECO touches none of those paths.
+- The testbench does not stop ``clk_core`` while it reads ``ID``, which
+  the interface allows. It reads ``ID`` while ``rst_core_n`` is held low.
+- The ECO's goals are the project's own and are not locked (review finding
+  E3).
+- The patched RTL's synthesis, which sign-off's ``equiv`` and ``size``
+  read, has 86,773 cells; the ECO layouts keep the 1.0 netlist, synthesized
+  with 87,812 cells, and add 37.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Kloof-TL1 to chip integration. It is
 built from commit 9941b6e by ``make signoff`` in a clean clone, which is
 run 029 (``runs/029-release-1.0.rst``). Both revisions are signed off.
 
 What 1.0 delivers
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +116,7 @@ project's checks pass for both revisions, and the pin comparison finds no
 moved pin. ``signoff/pending`` is empty.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Setup slack, static drop and power rest on the SRAMs' typical-only timing
   views and on the specification's SRAM power, so they are estimates. The
@@ -70,7 +142,7 @@ Known weaknesses
   block by the interface.
 
 Not signed off
---------------
+~~~~~~~~~~~~~~
 
 Every check of ``signoff run --release`` passed for both revisions, and no
 item is waived. The checks state what they leave out, and these notes of

@@ -34,3 +34,8 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 028,2026-12-20,9fe12cf+work tree,analysis,,,,,,114094,34826,cells that layout adds to the base layout of run 020 (3d7cef4) sorted by cause from the place and tree and final DEF files; hold buffers 12268 (1025.6 um2) and sizing of synthesized cells +1271.1 um2 lead; placement repair 8592 (712.9 um2) with 822 on scan_en; setup repair 6519 (626.3 um2); no flow change
 029,2026-12-20,9941b6e,sign-off,22.0,0.0,10.5,1238,0,114094,34826,base: release 1.0; one make signoff from a clean clone built both revisions; final DEF identical to run 020; signoff run --release 29 checks pass with record and outline goal; project checks; views of both modes and SS/TT/FF; SIGNOFF PASS
 029,2026-12-20,9941b6e,sign-off,26.1,0.0,4.5,1374,0,111735,34497,narrow: release 1.0 in the same make signoff; final DEF identical to run 020; signoff run --release 29 checks pass with record and outline goal; pins 0 moved; SIGNOFF PASS
+030,2026-12-21,1acf4ff,ECO,17.9,0.0,10.6,,0,114131,34829,base: ID register ECO on the routed 1.0 design; 37 cells in freed fill sites; 0 router violations; slack on the flow's extraction equal to the 1.0 final stage; frozen 6/6 with 83 nets rerouted; two-step equivalence passes
+030,2026-12-21,1acf4ff,ECO,25.7,0.0,7.3,,0,111772,34500,narrow: ID register ECO as base; 0 router violations; frozen 6/6 with 84 nets rerouted
+031,2026-12-21,053a055,sign-off,22.0,0.0,10.4,,0,114131,34829,base: ECO configuration run with --record; SIGNOFF PASS 29 checks; every worst path of each mode and corner as in run 029 within 0.05 ps
+031,2026-12-21,053a055,sign-off,26.1,0.0,4.5,,0,111772,34500,narrow: ECO configuration run with --record; SIGNOFF PASS 29 checks; worst paths as in run 029 within 0.1 ps
+031,2026-12-21,c20e226,sign-off,22.0,0.0,10.4,,0,114131,34829,base: ECO configuration run with the release bars in the working checkout; SIGNOFF PASS 30 checks with record 17/17 and goals 8/8; narrow release-bar run and the clean-clone release not yet run
