@@ -223,7 +223,7 @@ eco-gds: eco
 # synthesis against the ECO netlist without fill and taps, register by register. Against the
 # RTL directly the checker gave no answer on the routed netlist (runs/030).
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2> /dev/null)
-eco-equiv-synth: EQ_DIR = $(realpath $(ECO_BUILD))/eqcheck
+eco-equiv-synth: EQ_DIR = $(realpath $(ECO_BUILD))/equiv
 eco-equiv-synth: EQ_NETLIST = $(realpath $(ECO_BUILD))/synth/$(TOP).v
 eco-equiv-synth: EQ_RTL = $(ECO_RTL)
 eco-equiv-synth: EQ_STAGES = $(realpath $(ECO_BUILD))/synth/stages
@@ -233,10 +233,10 @@ eco-equiv-synth: eco-synth
 	$(EQ_JOB_CMD)
 	$(EQ_CMD)
 
-eco-equiv: EQ_DIR = $(realpath $(BUILD))/eco/eqcheck
+eco-equiv: EQ_DIR = $(realpath $(BUILD))/eco/equiv
 eco-equiv: EQ_NETLIST = $(realpath $(ECO_DIR))/$(TOP)_logic.v
 eco-equiv: EQ_GOLDEN = $(realpath $(ECO_BUILD))/synth/$(TOP).v
-eco-equiv: EQ_BOXES = $(realpath $(ECO_BUILD))/eqcheck/in/ref.v.boxes
+eco-equiv: EQ_BOXES = $(realpath $(ECO_BUILD))/equiv/in/ref.v.boxes
 eco-equiv: eco eco-equiv-synth
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_PAIRED_JOB_CMD)
