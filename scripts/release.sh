@@ -3,9 +3,10 @@
 #
 # RELEASE=1.1 (the default) rebuilds the 1.0 layouts, applies the ID register ECO to each and
 # signs off the ECO layouts; RELEASE=1.0 signs off the 1.0 layouts as release 1.0 did.
-# The narrow revision's sign-off starts once the base run has passed its design rule check,
-# because two whole runs side by side ran out of memory on a 47 GB machine. Every step's
-# output goes to RELEASE_OUT, and the verdicts are printed at the end.
+# The narrow revision's sign-off starts once the base run has ended, because two whole runs
+# side by side ran out of memory on a 47 GB machine: each sign-off process holds 11 to 12 GB,
+# and with the narrow run started after the base run's design rule check the kernel stopped
+# the base run. Every step's output goes to RELEASE_OUT, and the verdicts are printed at the end.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -136,27 +137,24 @@ else
   verdict[compare-pins]="not run"
 fi
 
-# Start the narrow sign-off once the base run has left its design rule check
+# Judge the base run, then start the narrow run and take the base checks while it runs
+start_narrow() {
+  if [ "${verdict[layout-narrow]}" = PASS ]; then
+    echo "release: $(elapsed) signoff-narrow started"
+    make $signoff_target REV=narrow SIGNOFF_JOBS="$JOBS" $signoff_settings \
+      SIGNOFF_OUT=build/signoff/$signoff_name-narrow ECO_SIGNOFF_OUT=build/signoff/$signoff_name-narrow \
+      > "$OUT/signoff-narrow.log" 2>&1 &
+    narrow_pid=$!
+  fi
+}
 narrow_pid=
-if [ "${verdict[layout-narrow]}" = PASS ]; then
-  while [ -n "$base_pid" ] && kill -0 "$base_pid" 2> /dev/null \
-      && ! grep -q -E '^(PASS|FAIL|ERROR|N/A) +drc ' "$OUT/signoff-base.log"; do
-    sleep 30
-  done
-  echo "release: $(elapsed) signoff-narrow started"
-  make $signoff_target REV=narrow SIGNOFF_JOBS="$JOBS" $signoff_settings \
-    SIGNOFF_OUT=build/signoff/$signoff_name-narrow ECO_SIGNOFF_OUT=build/signoff/$signoff_name-narrow \
-    > "$OUT/signoff-narrow.log" 2>&1 &
-  narrow_pid=$!
-fi
-
-# Judge each revision, then run its project checks
 for rev in "${REVISIONS[@]}"; do
   if [ "$rev" = base ]; then pid=$base_pid; else pid=$narrow_pid; fi
   if [ -n "$pid" ]; then
     wait "$pid"
     signoff_verdict "signoff-$rev" $?
   fi
+  [ "$rev" = base ] && start_narrow
   if [ "${verdict[layout-$rev]}" = PASS ]; then
     step "checks-$rev" make $checks_target REV=$rev
   else
