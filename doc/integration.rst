@@ -76,13 +76,13 @@ views from the ECO layout into ``build/base/eco/views/`` and
 ``build/base/eco/kloof_tl1.gds`` and ``build/narrow/eco/kloof_tl1.gds``.
 Take the 1.1 views in place of the 1.0 views. The ports, pins, outline,
 clock tree and every 1.0 cell's place are unchanged (the ``frozen`` check
-of run 031), so the abstract matches the 1.0 abstract and the floorplan of
+of runs 031 and 032), so the abstract matches the 1.0 abstract and the floorplan of
 the top needs no change. The netlist and parasitics hold 37 more cells in
 front of the read-data register, and the timing models and constraints
 are written from the ECO layout. The worst slack of every mode and corner
-is within 0.1 ps of release 1.0 (run 031). The views of both revisions
-were built by the first release 1.1 attempt, from a clean clone of commit
-5fefa59 (run 031).
+is within 0.1 ps of release 1.0 (runs 031 and 032). The views of both
+revisions were built by release 1.1, from a clean clone of commit 2c2e25e
+(run 032).
 
 Timing models
 -------------

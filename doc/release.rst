@@ -41,21 +41,22 @@ reconnected nets yellow.
 .. image:: eco_area.png
    :width: 600
 
-Run 031 signed off the ECO layouts. The base revision's has ``SIGNOFF
-PASS`` from a whole run with the release bars (30 checks, with the record
-and the goals), and the narrow revision's from a whole run that wrote its
-record (29 checks). In both, ``frozen`` finds no 1.0 cell moved, removed
-or resized, 37 cells added and 83 or 84 nets rerouted, and every worst path
-of each mode and corner starts and ends where it did in release 1.0, within
-0.1 ps. A clean clone of commit 5fefa59 rebuilt both 1.0 layouts to the
-recorded DEF files, applied the ECO to each and passed the views, the pin
-comparison (0 moved) and the project's checks on both ECO layouts.
+Release 1.1 is built from commit 2c2e25e by ``make signoff`` in a clean
+clone, which is run 032 (``runs/032-release-1.1.rst``). Both revisions are
+signed off: each ECO layout has ``SIGNOFF PASS`` from a whole run of
+``signoff/kloof_tl1_eco.toml`` with the release bars (30 checks, with the
+record of run 031 and the goals). In both, ``frozen`` finds no 1.0 cell
+moved, removed or resized, 37 cells added and 83 (base) or 84 (narrow) nets
+rerouted; the equivalence checker proves both ECO netlists equal to the
+patched RTL; the project's checks pass; the narrow revision's pins have not
+moved; and every worst path of each mode and corner starts and ends where
+it did in release 1.0, within 0.1 ps. The same run rebuilt both 1.0
+final DEF files byte for byte.
 
-Release 1.1 is not yet complete. The narrow revision's run with the
-release bars and the release run itself (``make signoff`` from a clean
-clone) are still to be made. The first release attempt stopped at its
-sign-off step, because sign-off compares a release with the record and the
-ECO configuration had none (run 031).
+The narrow revision's sign-off run starts once the base run has ended,
+because the first release attempt, which started it after the base run's
+design rule check as release 1.0 did, ran the machine out of memory (run
+032).
 
 Known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -477,3 +477,6 @@ in, because it could not end within the session; it is still to be run.
 Release 1.1 itself, ``make signoff`` in a clean clone of a commit that
 holds both revisions' records, has not been run. Until it has, release 1.1
 stands on these runs, on the first attempt's steps above and on CI.
+
+Run 032 is release 1.1, with both release-bar runs
+(``runs/032-release-1.1.rst``).

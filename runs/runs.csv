@@ -39,3 +39,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 031,2026-12-21,053a055,sign-off,22.0,0.0,10.4,,0,114131,34829,base: ECO configuration run with --record; SIGNOFF PASS 29 checks; every worst path of each mode and corner as in run 029 within 0.05 ps
 031,2026-12-21,053a055,sign-off,26.1,0.0,4.5,,0,111772,34500,narrow: ECO configuration run with --record; SIGNOFF PASS 29 checks; worst paths as in run 029 within 0.1 ps
 031,2026-12-21,c20e226,sign-off,22.0,0.0,10.4,,0,114131,34829,base: ECO configuration run with the release bars in the working checkout; SIGNOFF PASS 30 checks with record 17/17 and goals 8/8; narrow release-bar run and the clean-clone release not yet run
+032,2026-12-21,2c2e25e,sign-off,22.0,0.0,10.4,,0,114131,34829,base: release 1.1; one make signoff from a clean clone rebuilt the 1.0 final DEF to its hash and the ECO DEF to run 030's; signoff run --release of the ECO configuration 30 checks pass with record 17/17 and goals 8/8; two-step equivalence; project checks 6/6; views; SIGNOFF PASS
+032,2026-12-21,2c2e25e,sign-off,26.1,0.0,4.5,,0,111772,34500,narrow: release 1.1 in the same make signoff; 1.0 and ECO DEF as recorded; signoff run --release 30 checks pass with record and goals; equivalence; checks 6/6; pins 0 moved; SIGNOFF PASS
