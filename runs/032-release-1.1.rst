@@ -524,5 +524,8 @@ CI
 
 ``.ci/run`` passed 14 of 14 steps on a clean clone of commit 2c2e25e with
 an empty home folder, in 18 min 54 s of wall time, while the base sign-off
-run of this release worked on the same machine (11 min alone, on commit
-731da1c).
+run of this release worked on the same machine, and on a clean clone of
+commit 4ce0d3c, which adds this record, in 17 min 45 s with the machine
+otherwise idle. The same steps took 10 min 52 s on commit 731da1c; every
+step ran 1.3 to 1.8 times slower this time, the early sign-off run most
+(587 s against 321 s).
