@@ -33,7 +33,9 @@ run's sign-off process, which held 12.4 GB, 43 minutes into its run::
 
 Every check of the base run that had ended by then had passed. The attempt
 was stopped, and commit 2c2e25e makes the release script start the narrow
-run only once the base run has ended. Release 1.0's run 029 had started its
+run only once the base run has ended (its message says 34 minutes in; that
+was when the base run passed its design rule check, and it was stopped at
+43). Release 1.0's run 029 had started its
 runs the same way and passed, with 2.3 GB left at its lowest; with the ECO
 configuration the two runs did not fit. The equivalence proofs had ended
 27 minutes before the memory ran out, so they were not the cause.
