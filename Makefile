@@ -116,15 +116,10 @@ gds: final
 	@tail -n 3 $(BUILD)/final/gds.log
 
 # Release of both revisions: layout, whole sign-off with the release bars, project checks,
-# views and the pin comparison, with each step's verdict at the end. make signoff is release 1.1,
-# the ID register ECO on both 1.0 layouts; make signoff-1.0 judges the 1.0 layouts as before.
+# views and the pin comparison, with each step's verdict at the end (scripts/release.sh)
 RELEASE_OUT ?= build/release
 signoff:
-	@RELEASE=1.1 RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
-
-.PHONY: signoff-1.0
-signoff-1.0:
-	@RELEASE=1.0 RELEASE_OUT=$(RELEASE_OUT)-1.0 SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
+	@RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
 
 # Whole sign-off of one revision's final layout with the release bars, then the project's checks
 # A whole run took 81 to 93 minutes at twelve cores (runs/022, runs/025); the one-core
@@ -184,25 +179,27 @@ compare-pins:
 compare-pins-faults:
 	@bash scripts/test_compare_pins.sh
 
-# Release 1.1: the ID register as a functional ECO on each revision's routed 1.0 design
-# The 1.0 RTL and testbench stay as they are; the ECO's patches are applied to a copy.
-ECO ?= id_register
+# Functional ECO on each revision's routed design: ECO names a folder eco/NAME with the
+# patches of the RTL and testbench and the edit script for flow/eco.tcl. Release 1.1 made the
+# ID register this way; its folder and sign-off configuration stay in commit 2c2e25e, and main
+# has no ECO open. The patched RTL and testbench are built in a copy; rtl/ and tb/ stay as they are.
+ECO ?=
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_DIR = $(BUILD)/eco
-ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -D rev=$(REV)
-.PHONY: eco-src eco-synth eco eco-gds eco-equiv-synth eco-equiv eco-views eco-checks eco-image signoff-eco-rev
+.PHONY: eco-src eco-synth eco eco-gds eco-equiv-synth eco-equiv eco-views eco-checks
 
 eco-src:
+	@test -n "$(ECO)" -a -d "eco/$(ECO)" || { echo "eco: give ECO=NAME of a folder eco/NAME"; exit 1; }
 	@python3 scripts/eco_src.py --eco eco/$(ECO) --out $(ECO_BUILD)
 
-# Synthesize the patched RTL with the 1.0 script, for the equivalence of the ECO layouts
+# Synthesize the patched RTL with the project's synthesis script, for the equivalence of the ECO layouts
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth SYNTH_BUILD=$(ECO_BUILD) \
 	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
 
-# Add, place and route the ECO's cells on the routed 1.0 design, then refill
+# Add, place and route the ECO's cells on the routed design, then refill
 eco: gds eco-src
 	@$(STAGE) eco $(ECO_DIR)/stamp --log $(ECO_DIR)/eco.log \
 	  --inputs $(BUILD)/final/$(TOP).def flow/config.tcl flow/eco.tcl eco/$(ECO)/edit.tcl $(CONSTRAINTS) \
@@ -252,17 +249,3 @@ eco-views: eco
 eco-checks: eco eco-src
 	@CHECK_STAGE=eco RTL_ROOT=$(ECO_SRC) PNR_CMD='$(PNR_CMD)' SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v \
 	  bash scripts/project_checks.sh $(BUILD) $(REV)
-
-# Whole sign-off of one revision's ECO layout with the release bars, then the project's checks
-ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco-$(REV)
-ECO_SIGNOFF_CHECKS ?= $(MAKE) eco-checks REV=$(REV)
-signoff-eco-rev: eco-gds eco-synth
-	$(ECO_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
-	$(if $(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_CHECKS))
-
-# Draw the ECO area of the base revision: new cells in one color, the read-data registers in another
-eco-image: eco
-	@mkdir -p $(ECO_DIR)/image
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/$(TOP).def IMAGE_DIR=$(abspath $(ECO_DIR))/image \
-	  BUILD_DIR=$(abspath $(BUILD)) ROOT=$(ROOT) REV=$(REV) openroad -exit flow/image_eco.tcl
-	convert $(ECO_DIR)/image/eco_area.png -colors 32 $(IMAGE_PNG_OPTIONS) PNG8:doc/eco_area$(if $(filter base,$(REV)),,_$(REV)).png

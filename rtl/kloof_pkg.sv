@@ -38,6 +38,12 @@ package kloof_pkg;
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_HIT_COUNT = 8'h0C;
   localparam logic [7:0] REG_MISS_COUNT = 8'h10;
+  localparam logic [7:0] REG_ID = 8'h14;
+
+  // ID register (release 1.1): block code, major and minor release
+  localparam logic [15:0] ID_BLOCK = 16'h4B54;
+  localparam logic [7:0] ID_MAJOR = 8'd1;
+  localparam logic [7:0] ID_MINOR = 8'd1;
 
   // latency FIFO entry: one quad, or one part of a quad
   localparam int LOC_W = SET_W + WAY_W + OFFSET_W;

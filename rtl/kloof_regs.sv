@@ -101,6 +101,9 @@ module kloof_regs
               end else begin
                 reg_rdata <= {{(32 - CTRL_W){1'b0}}, ctrl};
               end
+            end else if ((address == REG_ID) & ~write) begin
+              // read-only; a write is acknowledged and ignored
+              reg_rdata <= {ID_BLOCK, ID_MAJOR, ID_MINOR};
             end
             reg_ack <= 1'b1;
             state <= ACKED;

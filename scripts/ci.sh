@@ -50,17 +50,13 @@ collect() {
 mkdir -p build/ci
 rm -f build/ci/*.status
 
-# Front-end checks of the release 1.1 design: the 1.0 RTL and testbench with the ECO's patches
-step eco-src make eco-src
-background signoff-front signoff run signoff/kloof_tl1_eco.toml -D rev=$rev \
+# Front-end checks: the locked files, design, bench, coverage and mutants, in the background
+background signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev \
   --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 step model-tests python3 -m pytest -q tests/test_model.py
-step tb-watch env BUILD=$PWD/build/tb-watch JOBS=4 bash build/eco/src/tb/run.sh "+test=fifo_full"
+step tb-watch env BUILD=$PWD/build/tb-watch JOBS=4 bash tb/run.sh "+test=fifo_full" "+test=reg_reset"
 
-# The 1.0 testbench still passes on the 1.0 RTL, where 0x14 reads zero
-step tb-1.0 env BUILD=build/tb-1.0 JOBS=4 bash tb/run.sh "+test=invalidate" "+test=reg_reset"
-
-# The 1.0 flow through placement
+# The flow through placement
 step synth make synth REV=$rev
 step floorplan make floorplan REV=$rev
 step pdn make pdn REV=$rev

@@ -1,52 +1,31 @@
 #!/bin/bash
 # Kloof-TL1 release of both revisions
 #
-# RELEASE=1.1 (the default) rebuilds the 1.0 layouts, applies the ID register ECO to each and
-# signs off the ECO layouts; RELEASE=1.0 signs off the 1.0 layouts as release 1.0 did.
-# The narrow revision's sign-off starts once the base run has ended, because two whole runs
-# side by side ran out of memory on a 47 GB machine: each sign-off process holds 11 to 12 GB,
-# and with the narrow run started after the base run's design rule check the kernel stopped
-# the base run. Every step's output goes to RELEASE_OUT, and the verdicts are printed at the end.
+# Builds both layouts from the RTL, signs each off with the release bars, and runs the project's
+# checks, the views and the pin comparison. The narrow revision's sign-off starts once the base
+# run has ended, because two whole runs side by side ran out of memory on a 47 GB machine: each
+# sign-off process holds 11 to 12 GB, and with the narrow run started after the base run's design
+# rule check the kernel stopped the base run (runs/032). Every step's output goes to RELEASE_OUT,
+# and the verdicts are printed at the end.
 
 set -u
 cd "$(dirname "$0")/.."
 
 OUT=${RELEASE_OUT:-build/release}
 JOBS=${SIGNOFF_JOBS:-12}
-RELEASE=${RELEASE:-1.1}
 REVISIONS=(base narrow)
 mkdir -p "$OUT"
 rm -f "$OUT"/*.log "$OUT"/*.verdict
 started=$(date +%s)
 
-# Targets of each release
-case $RELEASE in
-  1.0)
-    layout_target=gds
-    signoff_target=signoff-rev
-    signoff_settings="SIGNOFF_CHECKS="
-    signoff_name=kloof_tl1
-    views_target=views
-    checks_target=project-checks
-    pins_stage=final
-    equiv_target=
-    ;;
-  1.1)
-    layout_target=eco-gds
-    signoff_target=signoff-eco-rev
-    signoff_settings="ECO_SIGNOFF_CHECKS="
-    signoff_name=kloof_tl1_eco
-    views_target=eco-views
-    checks_target=eco-checks
-    pins_stage=eco
-    equiv_target=eco-equiv
-    ;;
-  *)
-    echo "release: RELEASE must be 1.0 or 1.1, not $RELEASE"
-    exit 2
-    ;;
-esac
-echo "release: $RELEASE"
+layout_target=gds
+signoff_target=signoff-rev
+signoff_settings="SIGNOFF_CHECKS="
+signoff_name=kloof_tl1
+views_target=views
+checks_target=project-checks
+pins_stage=final
+equiv_target=
 
 declare -A verdict
 order=()
@@ -96,16 +75,13 @@ base_pid=
 if [ "${verdict[layout-base]}" = PASS ]; then
   echo "release: $(elapsed) signoff-base started"
   make $signoff_target REV=base SIGNOFF_JOBS="$JOBS" $signoff_settings \
-    SIGNOFF_OUT=build/signoff/$signoff_name-base ECO_SIGNOFF_OUT=build/signoff/$signoff_name-base \
+    SIGNOFF_OUT=build/signoff/$signoff_name-base \
     > "$OUT/signoff-base.log" 2>&1 &
   base_pid=$!
 fi
 
 # Build the narrow layout, the views and the equivalence proofs while the base run reads its layout
 step layout-narrow make $layout_target REV=narrow
-if [ "$RELEASE" = 1.1 ]; then
-  step hash-1.0 sha256sum -c runs/release-1.0.sha256
-fi
 
 # Prove the ECO netlists in the background, one revision after the other
 equiv_pid=
@@ -142,7 +118,7 @@ start_narrow() {
   if [ "${verdict[layout-narrow]}" = PASS ]; then
     echo "release: $(elapsed) signoff-narrow started"
     make $signoff_target REV=narrow SIGNOFF_JOBS="$JOBS" $signoff_settings \
-      SIGNOFF_OUT=build/signoff/$signoff_name-narrow ECO_SIGNOFF_OUT=build/signoff/$signoff_name-narrow \
+      SIGNOFF_OUT=build/signoff/$signoff_name-narrow \
       > "$OUT/signoff-narrow.log" 2>&1 &
     narrow_pid=$!
   fi
