@@ -121,6 +121,12 @@ RELEASE_OUT ?= build/release
 signoff:
 	@RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
 
+# Releases 1.0 and 1.1 from commit 2c2e25e in a worktree under build/, checked against the
+# DEF hashes in runs/release-1.0.sha256 and runs/release-1.1.sha256; no sign-off runs again
+.PHONY: old-releases
+old-releases:
+	@bash scripts/old_releases.sh
+
 # Whole sign-off of one revision's final layout with the release bars, then the project's checks
 # A whole run took 81 to 93 minutes at twelve cores (runs/022, runs/025); the one-core
 # constraint audit ended 38 minutes after the rest
