@@ -1,4 +1,5 @@
 # Repair settings of the placer
 
-# Let setup repair trade area for slack, since the die leaves room to spare at 45% utilization.
-set_opt_config -area_per_period 20
+# Price slack at the default near the target, since cell area and power now count; the setup
+# margin of the flow keeps the paths above the sign-off floor.
+set_opt_config -area_per_period 3
