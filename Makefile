@@ -84,7 +84,7 @@ model:
 
 cts: place
 	@$(STAGE) cts $(BUILD)/cts/stamp --log $(BUILD)/cts/cts.log \
-	  --inputs $(BUILD)/place/$(TOP).def flow/config.tcl flow/cts.tcl $(CONSTRAINTS) $(PNR_HOOKS) \
+	  --inputs $(BUILD)/place/$(TOP).def flow/config.tcl flow/cts.tcl flow/spares.tcl flow/restitch.tcl $(CONSTRAINTS) $(PNR_HOOKS) \
 	  --outputs $(BUILD)/cts/$(TOP).def --value $(REV) -- $(PNR_CMD) flow/cts.tcl
 	@grep '^cts:' $(BUILD)/cts/cts.log
 	@cat $(BUILD)/cts/timing.txt

@@ -91,6 +91,50 @@ set clock_wire_layer M5
 set root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_skew 30
+
+# Drop-in reference: the registers' mean clock arrival of the 1.0 layouts, in ps, as this flow's
+# tree stage estimates it on placement wires, before the SRAM clocks hang (tree) and after (hung).
+# Measured on the tree-stage databases that make old-releases rebuilds from 2c2e25e. On the
+# same layouts' extracted wires the flow read 363.4/216.3 (base) and 358.8/211.8 ps (narrow) at
+# SS/FF for clk_core, 1.9 to 3.4 ps under sign-off's figures.
+set clock_targets {
+  base {clk_core {tree {ss 401.8 ff 244.6} hung {ss 405.4 ff 246.6}}
+        clk_reg  {tree {ss 85.8 ff 46.3} hung {ss 85.8 ff 46.3}}}
+  narrow {clk_core {tree {ss 402.0 ff 242.5} hung {ss 403.9 ff 243.6}}
+          clk_reg  {tree {ss 90.6 ff 48.9} hung {ss 90.6 ff 48.9}}}
+}
+# Aim of the tree stage against those figures, in ps: on the trial layouts of runs/033 the new
+# trees' extracted means came this much later against 1.0's than their estimates foretold
+set clock_calibration {
+  base {clk_core {ss -4.0 ff -2.7} clk_reg {ss -2.3 ff -1.6}}
+  narrow {clk_core {ss -6.8 ff -4.5} clk_reg {ss 4.0 ff 2.0}}
+}
+# Tree settings tried in turn (options, cells added to the buffer list); the builder's result
+# moves by up to 60 ps of mean arrival between neighbouring settings (runs/033)
+set tree_choices {
+  {{} {}}
+  {{-sink_clustering_size 40} {}}
+  {{-sink_clustering_size 48} {}}
+  {{-sink_clustering_size 52} {}}
+  {{-max_slew 50} {}}
+  {{} {BUFx16f_ASAP7_75t_L}}
+  {{-sink_clustering_size 40} {BUFx16f_ASAP7_75t_L}}
+  {{-sink_clustering_size 48} {BUFx16f_ASAP7_75t_L}}
+}
+# Root buffers tried at the tree stage, and the range in ps at SS and the SS over FF ratio of the
+# shifts that they gave on the trials, as the choice of tree assumes them
+set root_trims {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_L
+                BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R
+                BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+set trim_range {-4.0 15.0}
+set trim_ratio 3.0
+
+# The 1.0 layouts' means on extracted wires, in ps, which the route stage aims at by the
+# flavours of each clock's root buffer and the buffers that it drives
+set clock_extracted {
+  base {clk_core {ss 363.4 ff 216.3} clk_reg {ss 75.0 ff 41.4}}
+  narrow {clk_core {ss 358.8 ff 211.8} clk_reg {ss 77.7 ff 43.0}}
+}
 # Port registers of clk_core: bound on their offset from the mean arrival, in ps, at the tree
 # stage (sign-off allows 5% of the period), and the rounds spent on it
 set port_skew_bound 20
@@ -99,7 +143,18 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_lead 40
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_feed BUFx12_ASAP7_75t_L
-set hold_margin 12
+
+# Repair margins, in ps: setup above the sign-off floor, which the last repair on extracted
+# wires also keeps when it gives slack back for area, hold at the tree stage and on the global
+# routes for the extracted wires to come, and the last hold repair 1 ps over the hold target
+# The hold margin covers the worst 1% of the drift from global-route estimates to extraction at
+# endpoints near it, 1.9 ps for scan inputs and 3.6 to 4.5 ps for data, SRAM and port paths
+# (runs/033); one margin serves, because the repair takes one for all endpoints.
+set setup_margin 30
+set hold_setup_margin 30
+set hold_margin 4
+set routed_hold_margin 7
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing layers
 set signal_layers M2-M7
@@ -162,3 +217,52 @@ proc run_hook {step} {
 
 # Synchronizer first stages, which no chain may end on
 set sync_first_stage {*.meta$*}
+
+# Net of a port, made if the port has none
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Follow a clock pin back to its clock port, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+
+# End no chain on a synchronizer's first stage, which would let the scan-out path reach it
+proc settle_end {chain} {
+  global sync_first_stage
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $sync_first_stage [[lindex $chain $index] getName]]} break
+  }
+  if {$index < 0} { error "a scan chain holds only synchronizer stages" }
+  if {$index != $last} {
+    set keep [lindex $chain $index]
+    set chain [lreplace $chain $index $index]
+    lappend chain $keep
+  }
+  return $chain
+}

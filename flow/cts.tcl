@@ -40,14 +40,77 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $detached] SRAM clock pins taken off clk_core"
 
 # Build the trees, with the tool layer's bound on skew
+# The top balances its tree to the block's insertion delay, so the registers' mean arrival of
+# both clocks stays near the 1.0 layout's at every corner (drop-in rule). The builder's leaf
+# clusters move the mean by tens of ps from one setting to the next, with no trend, so each
+# setting of tree_choices is built in turn, and the one is kept whose means come nearest the
+# aim once the root buffer, which shifts them within trim_range and about trim_ratio times as
+# much at SS as at FF, has brought them as close as it can.
 set tree_options {}
 run_hook tree
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers {*}$tree_options
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set ::clock_tree_built 1
+set targets [dict get $clock_targets $rev]
+dict for {clock shifts} [dict get $clock_calibration $rev] {
+  dict for {corner shift} $shifts {
+    foreach stage {tree hung} {
+      dict set targets $clock $stage $corner [expr {[dict get $targets $clock $stage $corner] + $shift}]
+    }
+  }
+}
+
+# What is left of the gaps (target less mean, in ps) at SS and FF after the best delay at the root
+proc trim_residual {gap_ss gap_ff} {
+  global trim_ratio trim_range
+  set least 1e9
+  lassign $trim_range low high
+  for {set delay $low} {$delay <= $high} {set delay [expr {$delay + 0.5}]} {
+    set left [expr {max(abs($gap_ss - $delay), abs($gap_ff - $delay / $trim_ratio))}]
+    if {$left < $least} { set least $left }
+  }
+  return $least
+}
+
+# Build the trees of one setting, and give the larger residual of the two clocks and the means,
+# before the SRAM clocks hang
+proc build_trees {choice} {
+  global root_buffer tree_buffers tree_options targets
+  lassign $choice options buffers
+  clock_tree_synthesis -root_buf $root_buffer -buf_list [concat $tree_buffers $buffers] {*}$tree_options {*}$options
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set worst 0.0
+  set figures {}
+  foreach clock {clk_core clk_reg} {
+    set ss [mean_clock_arrival $clock ss]
+    set ff [mean_clock_arrival $clock ff]
+    set left [trim_residual [expr {[dict get $targets $clock tree ss] - $ss}] [expr {[dict get $targets $clock tree ff] - $ff}]]
+    set worst [expr {max($worst, $left)}]
+    lappend figures [format "%s %.1f/%.1f" $clock $ss $ff]
+  }
+  return [list $worst [join $figures ", "]]
+}
+# Each setting is tried from the placed design, since a tree built over another one comes out
+# otherwise, and the one kept is built again from there.
+foreach hook {tree_trial tree_undo} {
+  if {![info exists ::env(FLOW_HOOKS)] || ![file exists [file join $::env(FLOW_HOOKS) $hook.tcl]]} {
+    error "cts: the tool layer has no $hook hook, which the choice of tree needs"
+  }
+}
+set tried {}
+foreach choice $tree_choices {
+  run_hook tree_trial
+  lassign [build_trees $choice] left figures
+  run_hook tree_undo
+  lappend tried [list $left $choice]
+  puts [format "cts: tree setting {%s}: %s ps at ss/ff, %.1f ps off the aim after the best root delay" \
+    [string trim [join $choice " "]] $figures $left]
+}
+set kept [lindex [lsort -real -index 0 $tried] 0]
+lassign [build_trees [lindex $kept 1]] left figures
+puts [format "cts: kept tree setting {%s}: %s ps at ss/ff, %.1f ps off the aim after the best root delay" \
+  [string trim [join [lindex $kept 1] " "]] $figures $left]
 
 # Find the registers' mean arrival at each corner
-set ::clock_tree_built 1
 foreach corner {ss ff} {
   set mean($corner) [mean_clock_arrival clk_core $corner]
   puts [format "cts: clk_core registers' mean arrival %.1f ps at %s" $mean($corner) $corner]
@@ -327,6 +390,41 @@ foreach entry $hung {
 puts $report [format "registers' mean: %.1f ps at ss, %.1f ps at ff" $mean(ss) $mean(ff)]
 close $report
 
+# Add the spare cells and stitch the chains again in tree order
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] restitch.tcl]
+detailed_placement
+global_connect
+
+# Bring each clock's mean arrival to the aim by the size and flavour of its root buffer
+# The root drives every register, SRAM clock and port budget of its clock alike, so this changes
+# no path within the clock, and crossings between the clocks keep bounds that ignore latency.
+# An extra stage at the root adds 11 ps or more at SS, too coarse for the aim.
+proc clock_gap {clock} {
+  global targets
+  estimate_parasitics -placement
+  set ss [mean_clock_arrival $clock ss]
+  set ff [mean_clock_arrival $clock ff]
+  list [expr {max(abs([dict get $targets $clock hung ss] - $ss), abs([dict get $targets $clock hung ff] - $ff))}] $ss $ff
+}
+foreach clock {clk_core clk_reg} {
+  set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  lassign [clock_gap $clock] gap ss ff
+  puts [format "cts: %s registers' mean %.1f ps at ss, %.1f ps at ff against the aim of %.1f and %.1f" $clock $ss $ff \
+    [dict get $targets $clock hung ss] [dict get $targets $clock hung ff]]
+  set choice [list [[$root getMaster] getName] $gap $ss $ff]
+  foreach cell $root_trims {
+    $root swapMaster [$db findMaster $cell]
+    set figures [clock_gap $clock]
+    if {[lindex $figures 0] < [lindex $choice 1]} { set choice [concat $cell $figures] }
+  }
+  $root swapMaster [$db findMaster [lindex $choice 0]]
+  puts [format "cts: %s root buffer %s %s: mean %.1f ps at ss, %.1f ps at ff, %.1f ps off the aim" $clock \
+    [$root getName] [lindex $choice 0] [lindex $choice 2] [lindex $choice 3] [lindex $choice 1]]
+}
+detailed_placement
+global_connect
+
 # Source the constraints again, so that the port budgets follow the tree's mean arrival
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -336,10 +434,14 @@ report_clock_skew -clocks clk_reg -corner ss >> $build/cts/skew.txt
 report_clock_skew -hold -clocks clk_core -corner ff >> $build/cts/skew.txt
 
 # Repair setup, then hold with a margin for the extracted wires to come
+# Hold repair may use the kit's hold cells, and keeps a setup margin so that these slow
+# cells stay off paths near the setup floor.
 run_hook repair
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_dont_use $hold_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "cts: $hold_buffers hold buffers"
 detailed_placement

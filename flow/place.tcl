@@ -14,38 +14,6 @@ proc find_master {name} {
   return $master
 }
 
-proc port_net {name} {
-  set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} { error "place: no port $name" }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-# Follow a clock pin back to its clock port, through buffers, inverters and clock gates
-proc clock_source {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set iterm ""
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
-    }
-    if {$iterm eq ""} { return "" }
-  }
-  return ""
-}
-
 # Swap flops for scan flops
 # The kit's scan flops, like the plain ones, give only QN, so the functional path keeps its polarity.
 set scan_en [port_net scan_en]
@@ -98,22 +66,6 @@ proc order_chains {flops count} {
     lappend chains [lmap flop [concat $up $down] { lindex $flop 0 }]
   }
   return $chains
-}
-
-# End no chain on a synchronizer's first stage, which would let the scan-out path reach it
-proc settle_end {chain} {
-  global sync_first_stage
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $sync_first_stage [[lindex $chain $index] getName]]} break
-  }
-  if {$index < 0} { error "place: a chain holds only synchronizer stages" }
-  if {$index != $last} {
-    set keep [lindex $chain $index]
-    set chain [lreplace $chain $index $index]
-    lappend chain $keep
-  }
-  return $chain
 }
 
 # Stitch the chains: chains 0 to 15 on clk_core, chain 16 on clk_reg
