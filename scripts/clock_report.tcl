@@ -35,7 +35,7 @@ set_propagated_clock [all_clocks]
 # Extract a routed layout, estimate a placed one
 if {$stage in {route final eco}} {
   puts "clock_report: extracting the routed wires"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics extracted
 } else {
   puts "clock_report: estimating wires from placement"

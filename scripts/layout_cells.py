@@ -35,6 +35,7 @@ CLASSES = [
     ("hold_data", "Hold buffers, data input"),
     ("hold_port", "Hold buffers, output port"),
     ("hold_mixed", "Hold buffers, mixed endpoints"),
+    ("spare", "Spare cells"),
 ]
 PHYSICAL = [("tap", "Taps and end caps"), ("fill", "Fill and decap")]
 
@@ -228,6 +229,8 @@ def classify(layout, synth, masters, port_start, before, before_kinds):
             kind = "fill"
         elif inst in synth:
             kind = "synthesized"
+        elif inst.startswith("spare_"):
+            kind = "spare"
         elif prefix in ("input", "output"):
             kind = "port"
         elif prefix == "hold":
@@ -247,7 +250,7 @@ def classify(layout, synth, masters, port_start, before, before_kinds):
             kind = "design_repair"
         elif prefix == "remap":
             kind = "setup_logic"
-        elif inst.startswith(("clkbuf_", "clkload", "clkmacro_", "clkfeed_", "clkgate")):
+        elif inst.startswith(("clkbuf_", "clkload", "clkmacro_", "clkfeed_", "clkgate", "clktrim_")):
             kind = "clock"
         elif master.startswith(("TIEHI", "TIELO")):
             kind = "tie"
@@ -376,6 +379,9 @@ def main():
     parser.add_argument("--build", default="build/base", help="build folder of one revision")
     parser.add_argument("--platform", help="the kit's platform folder (default $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--top", type=int, default=8, help="nets and endpoints listed per class")
+    parser.add_argument("--synth", help="synthesized netlist (default BUILD/synth/kloof_tl1.v)")
+    parser.add_argument("--classes", help="write each final cell's class to this TSV file")
+    parser.add_argument("--max-hold", type=int, help="fail if the final layout has more hold buffers")
     options = parser.parse_args()
     if options.platform is None:
         if "FLOW_HOME" not in os.environ:
@@ -383,7 +389,7 @@ def main():
         options.platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
     masters = read_lefs([os.path.join(options.platform, lef) for lef in LEFS])
-    synth = read_netlist(os.path.join(options.build, "synth", "kloof_tl1.v"))
+    synth = read_netlist(options.synth or os.path.join(options.build, "synth", "kloof_tl1.v"))
     for inst, master in synth.items():
         if master not in masters:
             fail(f"netlist cell {inst} has master {master}, which no LEF defines")
@@ -554,6 +560,21 @@ def main():
         pins = collections.Counter(re.sub(r"\[\d+\]", "[*]", sink) + "/" + pin for sink, pin in lengths)
         for (bus, pin), chain in sorted(buses.items(), key=lambda item: -len(item[1]))[:options.top]:
             print(f"  {len(chain):6d} {pins[bus + '/' + pin]:6d}  {bus}/{pin}")
+
+    # Write each final cell's class
+    if options.classes:
+        with open(options.classes, "w") as handle:
+            handle.write("instance\tmaster\tclass\n")
+            for inst, kind in sorted(kinds.items()):
+                handle.write(f"{inst}\t{layout.master(inst)}\t{kind}\n")
+        log(f"classes of {len(kinds)} cells written to {options.classes}")
+
+    # Hold the hold buffers to their bound
+    holds = sum(1 for kind in kinds.values() if kind.startswith("hold"))
+    if options.max_hold is not None:
+        if holds > options.max_hold:
+            fail(f"{holds} hold buffers in the final layout, more than {options.max_hold}")
+        log(f"{holds} hold buffers in the final layout, at most {options.max_hold}")
 
     log("done")
 

@@ -53,5 +53,26 @@ expect_fail upsized openroad -python -exit scripts/check_utilization.py --def "$
 # The placed database has no clock tree
 expect_fail no_tree env CLOCK_STAGE=place $PNR_CMD scripts/clock_report.tcl
 
+# A cell of no class in the final layout, and more hold buffers than the bound
+mkdir -p "$work/unknown_cell"
+for stage in place cts final; do
+  mkdir -p "$work/unknown_cell/$stage"
+  if [ "$stage" = final ]; then
+    sed -f tests/cases/layout_cells/unknown_cell.sed "$build/$stage/$top.def" > "$work/unknown_cell/$stage/$top.def"
+    cmp -s "$build/$stage/$top.def" "$work/unknown_cell/$stage/$top.def" && echo "test_project_checks: unknown_cell.def is the same as the final DEF"
+  else
+    ln -sf "$PWD/$build/$stage/$top.def" "$work/unknown_cell/$stage/$top.def"
+  fi
+done
+expect_fail unknown_cell python3 scripts/layout_cells.py --build "$work/unknown_cell" --synth "${SYNTH_NETLIST:-$build/synth/$top.v}"
+expect_fail hold_bound python3 scripts/layout_cells.py --build "$build" --synth "${SYNTH_NETLIST:-$build/synth/$top.v}" --max-hold 100
+
+# A 1.0 figure 6 ps off the sign-off run's, and a garbled hold report
+sed -f tests/cases/clock_arrival/late_tree.sed runs/clock-arrival-1.0.csv > "$work/late_tree.csv"
+expect_fail late_tree python3 scripts/clock_arrival.py --run "${SIGNOFF_RUN:-build/signoff/$top-$rev}" --rev base \
+  --reference "$work/late_tree.csv"
+sed -f tests/cases/hold_drift/garbled.sed "$build/route/hold_global.txt" > "$work/garbled.txt"
+expect_fail garbled python3 scripts/hold_drift.py "$work/garbled.txt" "$build/route/hold_extracted.txt"
+
 echo "test_project_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
