@@ -1,12 +1,14 @@
 #!/bin/bash
 # Kloof-TL1 release of both revisions
 #
-# Builds both layouts from the RTL, signs each off with the release bars, and runs the project's
-# checks, the views and the pin comparison. The narrow revision's sign-off starts once the base
-# run has ended, because two whole runs side by side ran out of memory on a 47 GB machine: each
-# sign-off process holds 11 to 12 GB, and with the narrow run started after the base run's design
-# rule check the kernel stopped the base run (runs/032). Every step's output goes to RELEASE_OUT,
-# and the verdicts are printed at the end.
+# Rebuilds releases 1.0 and 1.1 and checks their hashes, builds both layouts from the RTL, signs
+# each off with the release bars, and runs the project's checks, the views and the pin
+# comparison. The old releases are rebuilt beside the base layout, before any sign-off run
+# starts, and their 1.0 DEF files are the start of the frozen check. The narrow revision's
+# sign-off starts once the base run has ended, because two whole runs side by side ran out of
+# memory on a 47 GB machine: each sign-off process holds 11 to 12 GB, and with the narrow run
+# started after the base run's design rule check the kernel stopped the base run (runs/032).
+# Every step's output goes to RELEASE_OUT, and the verdicts are printed at the end.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -63,8 +65,21 @@ signoff_verdict() {
   echo "release: $(elapsed) $name ${verdict[$name]}: ${last:-no verdict line}"
 }
 
+# Rebuild the old releases beside the base layout
+order+=(old-releases)
+echo "release: $(elapsed) old-releases started"
+( make old-releases > "$OUT/old-releases.log" 2>&1; echo $? > "$OUT/old-releases.verdict" ) &
+old_pid=$!
+
 # Build the base layout
 step layout-base make $layout_target REV=base
+wait "$old_pid"
+if [ "$(cat "$OUT/old-releases.verdict" 2> /dev/null)" = 0 ]; then
+  verdict[old-releases]=PASS
+else
+  verdict[old-releases]=FAIL
+fi
+echo "release: $(elapsed) old-releases ${verdict[old-releases]} (log $OUT/old-releases.log)"
 
 # Start the base sign-off
 for rev in "${REVISIONS[@]}"; do

@@ -1,6 +1,6 @@
 # Kloof-TL1 sign-off configuration
 
-include = "signoff/kloof_tl1.limits.toml"
+include = ["signoff/kloof_tl1.limits.toml", "signoff/kloof_tl1-$rev.goals.toml"]
 name = "kloof_tl1-$rev"
 design = "design.json"
 
@@ -14,6 +14,12 @@ rev = "base"
 synth = "build/base/synth/kloof_tl1.v"
 def = "build/$rev/final/kloof_tl1.def"
 gds = "build/$rev/final/kloof_tl1.gds"
+
+# Drop-in against the same revision's 1.0 layout, which make old-releases rebuilds
+[frozen]
+start = "build/old-releases/build/$rev/final/kloof_tl1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout of the 1.1 function, so its netlist, placement and clock tree are new; the top places the block by its 1.0 LEF, so ports, pin shapes, pin order and outline are kept"
 
 # Kit SRAMs; the kit ships no usable model for the tag and FIFO macros.
 # Ports without a budget in the specification: the flow's own timing of the scan pins,
