@@ -121,6 +121,12 @@ RELEASE_OUT ?= build/release
 signoff:
 	@RELEASE_OUT=$(RELEASE_OUT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
 
+# Spare cluster sites of both revisions for the release notes, from the tree stage's reports
+.PHONY: spare-sites
+spare-sites:
+	python3 scripts/spare_sites.py --base build/base/cts/spares.txt --narrow build/narrow/cts/spares.txt \
+	  --out doc/spare_sites.rst
+
 # Releases 1.0 and 1.1 from commit 2c2e25e in a worktree under build/, checked against the
 # DEF hashes in runs/release-1.0.sha256 and runs/release-1.1.sha256; no sign-off runs again
 .PHONY: old-releases

@@ -312,3 +312,104 @@ its targets and CI.
        bench, coverage, mutants) and the testbench watch on the patched
        design. The 1.0 testbench still runs on the 1.0 RTL.
      - CI steps ``eco-src``, ``signoff-front``, ``tb-watch`` and ``tb-1.0``
+       until release 1.2 folded the patches into the design, and
+       ``signoff-front`` and ``tb-watch`` on the folded design since
+
+Release 1.2 review
+------------------
+
+The plan for the new layout of release 1.2 was reviewed before the flow was
+changed. Its findings P1 to P7 concern the drop-in at the top, the hold
+repair and its margins, the spare cells and the targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The drop-in rule held only the LEF, while release 1.2 builds a new
+       clock tree. The top balances its tree to the block's insertion delay
+       and every port budget counts from the block's mean arrival, so a
+       shift of that mean moves every interface arc where the block's own
+       sign-off can't see it. A tree 5 ps later at FF would fail hold on
+       ``ldret_in`` at a top balanced to the 1.0 views.
+     - serious
+     - The mean arrival of ``clk_core`` and ``clk_reg`` stays within 5 ps
+       of each revision's 1.0 figure at SS, TT and FF. The tree stage tries
+       several tree settings from the placed design and trims the root
+       buffer, and the route stage sets the flavour of the root and its
+       first buffers on the extracted wires. New views are written one
+       corner per session.
+     - project check ``clock_arrival`` against ``runs/clock-arrival-1.0.csv``
+       in the release run; trial layouts of run 033 (base within 2.9 ps)
+   * - P2
+     - The base revision's worst setup path at SS (``ldret_in[262]`` to
+       ``u_ldret.north[262]``, +22.0 ps) carries a ten-buffer hold chain.
+       Buying its hold with ``HB4xp67``, which is twice as slow at SS as
+       at FF, would take the path to about 0 ps.
+     - serious
+     - The kit's hold cells are allowed for hold repair only, and hold
+       repair keeps a setup margin of 30 ps. The path is recorded before
+       and after.
+     - setup goals of the sign-off configuration; the path's table in
+       run 033
+   * - P3
+     - An early clock on input-port registers moves their hold problem to
+       the flops that they feed. ``u_miss.in_data`` feeds 1,024 fill-buffer
+       flops directly, so up to 1,024 buffers are added for about 770 saved.
+     - serious
+     - A register is clocked early only where every path that it launches
+       keeps the FF skew plus margin, and only once a trial counts the net
+       saving. Run 033 found that the north stage's launched paths sit at
+       12 ps already, so an early clock there saves nothing, and that the
+       scan paths that ``in_data`` launches allow only 3.6 ps. Release 1.2
+       clocks no register early.
+     - cause analysis of run 033; hold-buffer count in the project checks
+   * - P4
+     - A protected spare flop stops the tree builder, one kept off the
+       chains fails the scan target, and one with a tied clock is an
+       unclocked register. The kit has no MUX2.
+     - serious
+     - Spares are made after the tree. Only the gates and tie cells are
+       protected. Each spare flop is a scan flop with D tied, clocked from
+       the nearest ungated ``clk_core`` leaf net or from a buffer of its
+       own beside that net's driver, and stitched into a chain. AO22 takes
+       the place of MUX2.
+     - tree stage report ``cts/spares.txt``; scan shift check; sign-off
+       ``constrained``
+   * - P5
+     - The plan's floors (setup +20 ps, hold +4 ps) would give back margin,
+       and hold at a top has read 4 to 6 ps worse than in the block.
+     - serious
+     - Setup floors at the 1.1 figures (+22.0 ps base, +26.1 ps narrow)
+       and a hold floor of +6 ps on both revisions.
+     - goals of ``signoff/kloof_tl1-base.goals.toml`` and
+       ``signoff/kloof_tl1-narrow.goals.toml``
+   * - P6
+     - A hold margin taken from the 1.0 layouts would not carry over to
+       the new tree.
+     - serious
+     - The drift from global-route estimates to extraction was measured
+       per endpoint class on a 1.2 trial layout. At endpoints within 25 ps
+       of a miss its worst 1% was 1.9 ps for scan inputs and 3.6 to 4.5 ps
+       for data, SRAM and port paths, so the tree stage and the global
+       routes repair to 4 ps and the last repair on extracted wires to
+       7 ps.
+     - ``scripts/hold_drift.py`` on the route stage's reports; run 033
+   * - P7
+     - Targets were rounded or taken from 1.0, the layout-cell count stops
+       on a cell of no class, a release run refuses ``--record``, and
+       neither old release had hash files of its ECO layouts.
+     - minor
+     - Targets of 189.96 and 189.29 mW and 15,338 and 15,040 um2 from the
+       1.1 rows. A spare class before the first 1.2 run. A record run of
+       each 1.2 layout before the release. ``make old-releases`` rebuilds
+       both old releases in one worktree of 2c2e25e and checks them
+       against hash files in this tree.
+     - ``make project-checks-faults`` (unknown cell); ``make old-releases``
+       in run 033

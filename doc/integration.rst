@@ -66,14 +66,73 @@ release 1.0 was built by run 029 (``runs/029-release-1.0.rst``).
      - functional
      - timing model for hold
 
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is not released yet (``doc/release.rst``). ``make views`` writes
+the same nine views from each revision's 1.2 layout. The ports, pins,
+pin layers, pin order and outline are those of the 1.0 layout, so the
+abstract takes the 1.0 abstract's place and the floorplan of the top needs
+no change. The netlist, parasitics, constraints and timing models are new,
+because placement, clock tree and repair are new. Keep the 1.1 views until
+1.2 is released.
+
+The mean clock arrival at the registers stays within 5 ps of 1.0 at every
+corner (the project check ``clock_arrival``), and the shortest clock path
+of the models is within 2 ps of 1.0. The longest one is not: it ends at a
+spare flop, which is clocked through a buffer of its own beside the
+driver of the nearest leaf net and a wire of up to 120 um. In the base
+revision's views, built from its 1.2 layout in this tree, a rising edge
+with a 20 ps slew at the pin gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, min to max
+     - TT, min to max
+     - FF, min to max
+   * - ``clk_core``, 1.2
+     - 275 to 410 ps
+     - 205 to 304 ps
+     - 165 to 244 ps
+   * - ``clk_core``, 1.0
+     - 273 to 392 ps
+     - 208 to 292 ps
+     - 166 to 236 ps
+   * - ``clk_reg``, 1.2
+     - 52 to 55 ps
+     - 40 to 42 ps
+     - 33 to 35 ps
+
+In the base trial's sign-off timing (run 033) the registers in use end at
+387 ps at SS and only the spare flops lie beyond it, up to 410 ps. The
+port budgets count from the mean arrival, so a top balanced to the mean
+sees no change. A top that balances to the longest clock path of the
+models would see 18 ps more at SS than with 1.0, and this is a known
+weakness of 1.2 until the spare flops are clocked nearer the mean.
+
+Spare cells
+~~~~~~~~~~~
+
+Each 1.2 layout carries 40 spare clusters, whose contents the
+specification's "Spare cells" section lists and whose sites the release
+notes give. A metal-only change takes its gates from the nearest cluster.
+Clear the protection of the gates that it takes and of the cluster's tie
+net (``spare_NN_low``) before the change, then connect the gates and route
+the changed nets. The spare flop is on a scan chain, so a change that uses
+it must stitch its chain again around it.
+
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds the ``ID`` register to both 1.0 layouts as a functional
-ECO. ``make eco-views REV=base`` (or ``REV=narrow``) writes the same nine
-views from the ECO layout into ``build/base/eco/views/`` and
-``build/narrow/eco/views/``, and ``make eco-gds`` writes the GDS to
-``build/base/eco/kloof_tl1.gds`` and ``build/narrow/eco/kloof_tl1.gds``.
+ECO. In commit 2c2e25e, ``make eco-views REV=base`` (or ``REV=narrow``)
+writes the same nine views from the ECO layout into
+``build/base/eco/views/`` and ``build/narrow/eco/views/``, and ``make
+eco-gds`` writes the GDS to ``build/base/eco/kloof_tl1.gds`` and
+``build/narrow/eco/kloof_tl1.gds``. In this tree, ``make old-releases``
+rebuilds those layouts from that commit.
 Take the 1.1 views in place of the 1.0 views. The ports, pins, outline,
 clock tree and every 1.0 cell's place are unchanged (the ``frozen`` check
 of runs 031 and 032), so the abstract matches the 1.0 abstract and the floorplan of

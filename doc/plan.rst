@@ -603,7 +603,55 @@ enable is its registers' advance signal or the domain's reset, with
 ``scan_en`` on its test pin, so that a reset reaches every register even
 while its stage is stalled. ``scan_mode`` high replaces each reset
 synchronizer's output by its pin. Chains 0 to 15 are on clk_core and chain
-16 on clk_reg, stitched by placement.
+16 on clk_reg. From release 1.2 the clk_core chains are stitched again
+once the clock tree stands: the flops of one leaf of the tree in a run, and
+the leaves in falling order of clock arrival where placement allows. The
+16 chains differ in length by one flop at most, so that every hop but a few
+hundred keeps its launch and capture clock on one leaf.
+
+Spare cells
+-----------
+
+From release 1.2 each layout carries 40 clusters of spare cells, spread on
+a grid over the standard-cell area and kept clear of the macros, so that a
+later functional change can be made in the metal layers. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1`` (RVT)
+     - 2
+     -
+   * - ``NOR2x1`` (RVT)
+     - 2
+     -
+   * - ``INVx1`` (RVT)
+     - 2
+     -
+   * - ``BUFx2`` (RVT)
+     - 1
+     -
+   * - ``AOI22x1`` (RVT)
+     - 1
+     -
+   * - ``AO22x1`` (RVT)
+     - 1
+     - stands in for a 2-input multiplexer, which the kit lacks
+   * - ``TIELOx1`` (RVT)
+     - 1
+     - ties every gate input and the flop's D low
+   * - ``SDFHx1`` (LVT)
+     - 1
+     - scan flop on a clk_core chain
+
+The gates and the tie cell are protected from repair. The flop is made after
+the clock tree, is clocked from the nearest ungated clk_core leaf net, or
+through a ``BUFx4`` of its own beside that net's driver where no leaf net
+passes within 10 um, and takes ``scan_en`` from its neighbours. Cells are
+named ``spare_NN_KIND_I``. The release notes give each cluster's site.
 
 Size
 ----

@@ -1,6 +1,57 @@
 Kloof-TL1 releases
 ==================
 
+Release 1.2, not yet released
+-----------------------------
+
+Release 1.2 is a new layout of both revisions with the function of release
+1.1. The 1.1 RTL and testbench are folded into ``rtl/`` and ``tb/``, and
+``ID`` still reads 0x4B54_0101, because its major and minor fields give the
+release of the RTL. The outline, pins, pin layers and pin order of each
+revision are those of its 1.0 layout, and the mean clock arrival of both
+clocks stays within 5 ps of 1.0 at SS, TT and FF, so that a top built for
+the 1.0 views takes 1.2 unchanged. The layout changes are these:
+
+- The clk_core scan chains are stitched again after the clock tree, leaf by
+  leaf, so that a hop seldom crosses between leaves of the tree.
+- Hold repair uses the kit's hold cells (``HB1xp67`` to ``HB4xp67``) and
+  keeps 30 ps of setup slack, to 4 ps on estimated wires and 7 ps on the
+  extracted wires.
+- The tree stage tries eight tree settings and keeps the one whose mean
+  arrival comes nearest 1.0's, then trims it by the root buffer's size, and
+  the route stage by the flavour of the root and its first buffers.
+- 40 clusters of spare cells (the specification's "Spare cells" section)
+  allow a later change in the metal layers alone. Their sites are below.
+
+Run 033 (``runs/033-release-1.2-analysis.rst``) gives the analysis of the
+1.1 layouts that led to these changes and the trial layouts that judged
+them. On the base revision's trial the hold buffers fell from 12,268 to
+3,151, the cell area from 16,145.6 to 15,176 um2 and the typical power from
+199.96 to 198.16 mW (an estimate, because the SRAM models are typical only),
+with setup at SS at +61.2 ps and hold at FF at +11.2 ps.
+
+These 1.2 targets are not met and stand in ``tb/pending``:
+
+- Typical power, at most 189.96 mW (base) and 189.29 mW (narrow). The SRAMs
+  take 160 mW and the registers 17.3 mW of the 198 mW, and both are set by
+  the RTL and the workload.
+- The narrow revision's cell area, at most 15,040 um2 (15,308 um2 on its
+  trial). Its clock tree takes 1,030 buffers against 804 in base.
+- The narrow revision's hold buffers, at most 4,000 (4,656 on its trial).
+  Most stand behind ``ldret_in`` and ``l2_fill_data``, whose input budgets
+  leave the north stage too little setup slack for an early clock.
+
+A spare flop that no ungated leaf net passes near is clocked through a
+buffer of its own beside the nearest leaf net's driver and a wire of up to
+120 um, so these flops are clocked up to 23 ps after the latest register in
+use. The mean arrival does not move, but the longest clock path of the
+timing models rises by 18 ps at SS (``doc/integration.rst``).
+
+Release 1.2 has not been built by ``make signoff`` yet, and no 1.2 layout
+has a whole sign-off run with the release bars. Use release 1.1 until then.
+
+.. include:: spare_sites.rst
+
 Release 1.1
 -----------
 
@@ -31,6 +82,11 @@ they are:
   locked limits, a ``[frozen]`` table against each revision's 1.0 final
   DEF and the ECO's own goals: no 1.0 cell moved, removed or resized, at
   most 37 cells added and 100 nets rerouted.
+
+Since release 1.2 folded the patches into ``rtl/`` and ``tb/``, the
+``eco/id_register/`` folder, the ECO's sign-off configuration and the
+``eco-*`` targets named here are found in commit 2c2e25e, and ``make
+old-releases`` rebuilds the 1.1 layouts from that commit.
 
 Release 1.0 has no spare cells, so this is not a metal-only change: the new
 cells stand where fill and decap cells stood, and the base layers change

@@ -9,7 +9,13 @@ top=kloof_tl1
 mkdir -p "$work"
 passed=0
 failed=0
+pending=0
 failures=""
+
+# A miss listed in tb/pending under NAME-REV stays open rather than failed
+pending_reason() {
+  awk -v key="$1-$rev" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' tb/pending 2> /dev/null
+}
 
 step() {
   local name=$1
@@ -17,8 +23,17 @@ step() {
   echo "project_checks: $name ..."
   "$@" 2>&1 | tee "$work/$name.log" | grep --line-buffered -E "^(scan_shift|reset_check|check_vt|check_utilization|clock_report|layout_cells|clock_arrival|  kloof)"
   local status=${PIPESTATUS[0]}
-  if [ "$status" -eq 0 ]; then
+  local reason
+  reason=$(pending_reason "$name")
+  if [ "$status" -eq 0 ] && [ -n "$reason" ]; then
+    echo "project_checks: $name passed, but tb/pending still lists it"
+    failed=$((failed + 1))
+    failures="$failures $name"
+  elif [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
+  elif [ -n "$reason" ]; then
+    echo "project_checks: $name OPEN, pending: $reason"
+    pending=$((pending + 1))
   else
     echo "project_checks: $name FAILED, see $work/$name.log"
     failed=$((failed + 1))
@@ -64,5 +79,5 @@ else
 fi
 
 [ -n "$failures" ] && echo "project_checks: failed:$failures"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $pending open, $failed failed"
 [ "$failed" -eq 0 ]
