@@ -1,2 +1,2 @@
-# Give the first clock tree buffer a name that no step of the flow uses
-0,/^ *- clkbuf_/s/^\( *- \)clkbuf_/\1stray_/
+# Rename the clk_core root buffer, wherever it is named, to a name that no step of the flow uses
+s/\bclkbuf_0_clk_core\b/stray_0_clk_core/g
