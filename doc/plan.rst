@@ -648,10 +648,13 @@ later functional change can be made in the metal layers. A cluster holds:
      - scan flop on a clk_core chain
 
 The gates and the tie cell are protected from repair. The flop is made after
-the clock tree, is clocked from the nearest ungated clk_core leaf net, or
-through a ``BUFx4`` of its own beside that net's driver where no leaf net
-passes within 10 um, and takes ``scan_en`` from its neighbours. Cells are
-named ``spare_NN_KIND_I``. The release notes give each cluster's site.
+the clock tree and takes ``scan_en`` from its neighbours. It is clocked from
+the nearest ungated clk_core leaf net, or, where no leaf net passes within
+10 um, hung on the tree as the SRAM clocks are: a ``BUFx4`` (LVT) beside the
+flop, fed by a ``BUFx12`` (LVT) beside the driver of an ungated tree net
+chosen so that the flop is clocked near the registers' mean. Cells are
+named ``spare_NN_KIND_I``, and the two clock buffers ``spare_NN_clock`` and
+``spare_NN_feed``. The release notes give each cluster's site.
 
 Size
 ----

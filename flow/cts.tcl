@@ -297,75 +297,90 @@ proc place_beside_driver {inst net} {
 }
 set buffer_master [$db findMaster $macro_clock_buffer]
 set feed_master [$db findMaster $macro_clock_feed]
-set hung {}
-foreach entry $detached {
-  lassign $entry name pin
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm $pin]
-  lassign [location $iterm] x y
-  set tap [$block findNet [nearest_tap $x $y]]
-  set index [llength $hung]
-  set buffer [odb::dbInst_create $block $buffer_master clkmacro_${pin}_$index]
-  set side [expr {[$inst getOrient] eq "MY" ? 2.0 : -3.0}]
-  $buffer setLocation [ord::microns_to_dbu [expr {$x + $side}]] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block [$buffer getName]_net]
-  $net setSigType CLOCK
-  set feed [odb::dbInst_create $block $feed_master clkfeed_${pin}_$index]
-  place_beside_driver $feed $tap
-  set feed_net [odb::dbNet_create $block [$feed getName]_net]
-  $feed_net setSigType CLOCK
-  [$feed findITerm A] connect $tap
-  [$feed findITerm Y] connect $feed_net
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend hung [list $name $pin $feed]
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
 
-# Climb the tree, one level a round, until each pin is no later than the target
-# Each pin keeps the net that brought it nearest the target, where being late counts three
-# times as much as being early, because a late SRAM clock costs hold on every SRAM input.
-foreach entry $hung {
-  set best([lindex $entry 2]) [list 1e9 ""]
-}
-for {set round 1} {$round <= 8} {incr round} {
-  set moved 0
+# Hang clock pins on the tree, each through a buffer beside it and a feed buffer beside a tree
+# net's driver, then climb the tree, one level a round, until each pin is no later than the aim
+# Each pin keeps the net that brought it nearest the aim, where being late counts late_weight
+# times as much as being early. SRAM clocks take 3, because a late SRAM clock costs hold on
+# every SRAM input.
+proc hang_clock_pins {entries aim label late_weight} {
+  global taps target buffer_master feed_master
+  set target $aim
+  set block [ord::get_db_block]
+  set hung {}
+  foreach entry $entries {
+    lassign $entry name pin buffer_name feed_name
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    lassign [location $iterm] x y
+    set tap [$block findNet [nearest_tap $x $y]]
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set side [expr {[$inst getOrient] eq "MY" ? 2.0 : -3.0}]
+    $buffer setLocation [ord::microns_to_dbu [expr {$x + $side}]] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$buffer getName]_net]
+    $net setSigType CLOCK
+    set feed [odb::dbInst_create $block $feed_master $feed_name]
+    place_beside_driver $feed $tap
+    set feed_net [odb::dbNet_create $block [$feed getName]_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $tap
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend hung [list $name $pin $feed]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  foreach entry $hung {
+    set best([lindex $entry 2]) [list 1e9 ""]
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    set moved 0
+    foreach entry $hung {
+      lassign $entry name pin buffer
+      set input [$buffer findITerm A]
+      set tap [$input getNet]
+      set arrival [pin_arrival $name/$pin ss]
+      set error [expr {$arrival > $target ? $late_weight * ($arrival - $target) : $target - $arrival}]
+      if {$error < [lindex $best($buffer) 0]} { set best($buffer) [list $error [$tap getName]] }
+      if {$arrival <= $target + 5} continue
+      set parent [[[$tap getFirstOutput] getInst] findITerm A]
+      set parent [$parent getNet]
+      if {[llength [$parent getBTerms]]} continue
+      $input disconnect
+      $input connect $parent
+      place_beside_driver $buffer $parent
+      incr moved
+    }
+    estimate_parasitics -placement
+    puts "cts: round $round, $moved $label clock buffers moved one level up the tree"
+    if {!$moved} break
+  }
   foreach entry $hung {
     lassign $entry name pin buffer
-    set input [$buffer findITerm A]
-    set tap [$input getNet]
     set arrival [pin_arrival $name/$pin ss]
-    set error [expr {$arrival > $target ? 3 * ($arrival - $target) : $target - $arrival}]
-    if {$error < [lindex $best($buffer) 0]} { set best($buffer) [list $error [$tap getName]] }
-    if {$arrival <= $target + 5} continue
-    set parent [[[$tap getFirstOutput] getInst] findITerm A]
-    set parent [$parent getNet]
-    if {[llength [$parent getBTerms]]} continue
+    lassign $best($buffer) error tap
+    if {($arrival > $target ? $late_weight * ($arrival - $target) : $target - $arrival) <= $error} continue
+    set input [$buffer findITerm A]
     $input disconnect
-    $input connect $parent
-    place_beside_driver $buffer $parent
-    incr moved
+    $input connect [$block findNet $tap]
+    place_beside_driver $buffer [$block findNet $tap]
   }
+  detailed_placement
   estimate_parasitics -placement
-  puts "cts: round $round, $moved SRAM clock buffers moved one level up the tree"
-  if {!$moved} break
+  return $hung
 }
-foreach entry $hung {
-  lassign $entry name pin buffer
-  set arrival [pin_arrival $name/$pin ss]
-  lassign $best($buffer) error tap
-  if {($arrival > $target ? 3 * ($arrival - $target) : $target - $arrival) <= $error} continue
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [$block findNet $tap]
-  place_beside_driver $buffer [$block findNet $tap]
+set entries {}
+foreach entry $detached {
+  lassign $entry name pin
+  set index [llength $entries]
+  lappend entries [list $name $pin clkmacro_${pin}_$index clkfeed_${pin}_$index]
 }
-detailed_placement
-estimate_parasitics -placement
+set hung [hang_clock_pins $entries $target SRAM 3]
 
 # Report how far the port registers lie from the registers' mean once the SRAM clocks hang
 set mean(ss) [mean_clock_arrival clk_core ss]

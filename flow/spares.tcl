@@ -175,12 +175,11 @@ set site_width [[$first_row getSite] getWidth]
 set row_height [[$first_row getSite] getHeight]
 lassign [$first_row getOrigin] row_x row_y
 set spare_clock_reach [ord::microns_to_dbu 10.0]
-set spare_clock_master [$db findMaster [lindex $tree_buffers 0]]
+set remote {}
 set spare_cells {}
 set guarded {}
 set spare_nets {}
 set clusters {}
-set buffered 0
 set number 0
 foreach site $sites {
   incr number
@@ -214,29 +213,15 @@ foreach site $sites {
   [$flop findITerm SE] connect $enable
   lappend cells $flop
 
-  # Clock the flop from the nearest leaf net, or through a buffer of its own where no leaf net
-  # comes within reach
-  # A long wire on a leaf net is late to every register on it, port registers included. The
-  # buffer therefore stands beside the driver of the nearest leaf net and takes the driver's
-  # input, so that the flop sits at the leaf level of the tree and the leaf net stays as it was.
+  # Clock the flop from the nearest leaf net, or hang it on the tree as the SRAM clocks are
+  # where no leaf net comes within reach
+  # A long wire on a leaf net is late to every register on it.
   lassign [nearest $leaves $x $y] tap reach
-  set parent [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
-  if {$reach <= $spare_clock_reach || [llength [$parent getBTerms]]} {
-    set clock $tap
+  if {$reach <= $spare_clock_reach} {
+    [$flop findITerm CLK] connect $tap
   } else {
-    lassign [nearest $leaf_drivers $x $y] tap reach
-    set driver [[$tap getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block $spare_clock_master ${prefix}_clock]
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    set clock [odb::dbNet_create $block ${prefix}_clock_net]
-    $clock setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $clock
-    lappend spare_cells $buffer
-    incr buffered
+    lappend remote [list ${prefix}_flop CLK ${prefix}_clock ${prefix}_feed]
   }
-  [$flop findITerm CLK] connect $clock
 
   # Set the cells in two rows at the site, for the legalizer to settle among their neighbours
   set total 0
@@ -259,12 +244,21 @@ foreach site $sites {
   lappend spare_cells {*}$cells
   lappend guarded {*}[lsearch -all -inline -not -exact $cells $flop]
   lappend spare_nets $low
-  lappend clusters [list $prefix $site_x $site_y [$clock getName] [$tap getName] [ord::dbu_to_microns $reach] [$enable getName] $cells]
+  lappend clusters [list $prefix $site_x $site_y [ord::dbu_to_microns $reach] [$enable getName] $cells]
 }
 
-# Legalize and connect the supplies
+# Legalize, connect the supplies, and hang the remote flops' clocks at the registers' mean
+# Early and late count alike here, so that no spare flop lies outside the registers' spread.
+# A buffer beside the leaf's driver, with the wire to the flop behind it, left one flop with
+# 78 ps of clock slew at TT, over sign-off's 60 ps.
 detailed_placement
 global_connect
+foreach entry [hang_clock_pins $remote $mean(ss) spare 1] {
+  set feed [lindex $entry 2]
+  set buffer [$block findInst [regsub {_feed$} [$feed getName] _clock]]
+  lappend spare_cells $feed $buffer
+}
+set buffered [llength $remote]
 
 # Protect the gates, the tie cells and their nets
 # Repair may otherwise remove gates that drive nothing, merge the tie cells, or give each
@@ -287,15 +281,30 @@ file mkdir $build/cts
 check_placement -verbose -report_file_name $build/cts/spares_placement.txt
 estimate_parasitics -placement
 
-# Report the sites, their spacing and how far the legalizer took each cluster
+# Report the sites, the flops' clocks and how far the legalizer took each cluster
 set report [open $build/cts/spares.txt w]
-puts $report [format "%-7s %9s %9s %-24s %-24s %9s %s" cluster "x um" "y um" clock "tree net" "reach um" scan_enable]
+puts $report [format "%-7s %9s %9s %-24s %-24s %9s %8s %s" cluster "x um" "y um" clock "tree net" "wire um" "ss ps" scan_enable]
 set drift 0.0
-set longest 0.0
+set arrivals {}
+set direct {}
 foreach cluster $clusters {
-  lassign $cluster prefix site_x site_y clock tap reach enable cells
-  puts $report [format "%-7s %9.2f %9.2f %-24s %-24s %9.1f %s" [string range $prefix 6 end] $site_x $site_y $clock $tap $reach $enable]
-  set longest [expr {max($longest, $reach)}]
+  lassign $cluster prefix site_x site_y reach enable cells
+  set flop [$block findInst ${prefix}_flop]
+  set clock [[$flop findITerm CLK] getNet]
+  set tap $clock
+  set feed [$block findInst ${prefix}_feed]
+  if {$feed ne "NULL"} {
+    set tap [[$feed findITerm A] getNet]
+    lassign [$feed getLocation] feed_x feed_y
+    lassign [$flop getLocation] flop_x flop_y
+    set reach [ord::dbu_to_microns [expr {abs($feed_x - $flop_x) + abs($feed_y - $flop_y)}]]
+  } else {
+    lappend direct [$clock getName]
+  }
+  set arrival [pin_arrival ${prefix}_flop/CLK ss]
+  lappend arrivals $arrival
+  puts $report [format "%-7s %9.2f %9.2f %-24s %-24s %9.1f %8.1f %s" [string range $prefix 6 end] $site_x $site_y \
+    [$clock getName] [$tap getName] $reach $arrival $enable]
   foreach cell $cells {
     set box [$cell getBBox]
     set cell_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -304,6 +313,7 @@ foreach cluster $clusters {
   }
 }
 close $report
+set arrivals [lsort -real $arrivals]
 set spacings {}
 foreach site $sites {
   set closest ""
@@ -317,8 +327,8 @@ foreach site $sites {
 set spacings [expr {[llength $spacings] ? [lsort -real $spacings] : {0.0}}]
 puts [format "cts: %d spare clusters on a %d x %d grid, %d moved clear of macros and blockages, %.1f to %.1f um to the nearest, sites in %s" \
   [llength $sites] $grid_columns $grid_rows $moved [lindex $spacings 0] [lindex $spacings end] $build/cts/spares.txt]
-puts [format "cts: spare flops on %d ungated leaf nets of clk_core, %d of them through a buffer of their own, the longest wire %.1f um" \
-  [llength [lsort -unique [lmap cluster $clusters { lindex $cluster 4 }]]] $buffered $longest]
+puts [format "cts: %d spare flops on %d ungated leaf nets, %d hung on the tree, clocked %.1f to %.1f ps at ss against the registers' mean %.1f" \
+  [llength $direct] [llength [lsort -unique $direct]] $buffered [lindex $arrivals 0] [lindex $arrivals end] $mean(ss)]
 
 # Report the cells and their area
 set area 0.0

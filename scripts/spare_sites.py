@@ -22,7 +22,7 @@ def read_sites(path):
     sites = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
-        if len(fields) != 7:
+        if len(fields) != 8:
             fail(f"{path}:{number}: unparsed line {line!r}")
         sites[fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
     if not sites:
