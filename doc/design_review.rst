@@ -345,8 +345,9 @@ repair and its margins, the spare cells and the targets.
        buffer, and the route stage sets the flavour of the root and its
        first buffers on the extracted wires. New views are written one
        corner per session.
-     - project check ``clock_arrival`` against ``runs/clock-arrival-1.0.csv``
-       in the release run; trial layouts of run 033 (base within 2.9 ps)
+     - clock-arrival goals of the sign-off configuration and the project
+       check ``clock_arrival`` (run 034: base within 3 ps, narrow within
+       4.3 ps)
    * - P2
      - The base revision's worst setup path at SS (``ldret_in[262]`` to
        ``u_ldret.north[262]``, +22.0 ps) carries a ten-buffer hold chain.
@@ -357,7 +358,9 @@ repair and its margins, the spare cells and the targets.
        repair keeps a setup margin of 30 ps. The path is recorded before
        and after.
      - setup goals of the sign-off configuration; the path's table in
-       run 033
+       run 033. Run 034 found hold repair on extracted wires resizing the
+       input buffer of ``ldret_in[39]`` to ``HB1xp67`` (+25.2 ps), which is
+       still open
    * - P3
      - An early clock on input-port registers moves their hold problem to
        the flops that they feed. ``u_miss.in_data`` feeds 1,024 fill-buffer
@@ -381,7 +384,7 @@ repair and its margins, the spare cells and the targets.
        own beside that net's driver, and stitched into a chain. AO22 takes
        the place of MUX2.
      - tree stage report ``cts/spares.txt``; scan shift check; sign-off
-       ``constrained``
+       ``equiv``, ``constrained`` and ``clocks`` (run 034)
    * - P5
      - The plan's floors (setup +20 ps, hold +4 ps) would give back margin,
        and hold at a top has read 4 to 6 ps worse than in the block.

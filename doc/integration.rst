@@ -78,12 +78,10 @@ because placement, clock tree and repair are new. Keep the 1.1 views until
 1.2 is released.
 
 The mean clock arrival at the registers stays within 5 ps of 1.0 at every
-corner (the project check ``clock_arrival``), and the shortest clock path
-of the models is within 2 ps of 1.0. The longest one is not: it ends at a
-spare flop, which is clocked through a buffer of its own beside the
-driver of the nearest leaf net and a wire of up to 120 um. In the base
-revision's views, built from its 1.2 layout in this tree, a rising edge
-with a 20 ps slew at the pin gives:
+corner (the sign-off goals and the project check ``clock_arrival``), and
+the clock paths of the models stay within 4 ps of 1.0. In the base
+revision's views, built from its 1.2 layout of run 034, a rising edge with
+a 20 ps slew at the pin gives:
 
 .. list-table::
    :header-rows: 1
@@ -93,24 +91,24 @@ with a 20 ps slew at the pin gives:
      - TT, min to max
      - FF, min to max
    * - ``clk_core``, 1.2
-     - 275 to 410 ps
-     - 205 to 304 ps
-     - 165 to 244 ps
+     - 277 to 394 ps
+     - 207 to 295 ps
+     - 167 to 238 ps
    * - ``clk_core``, 1.0
      - 273 to 392 ps
      - 208 to 292 ps
      - 166 to 236 ps
    * - ``clk_reg``, 1.2
+     - 51 to 55 ps
+     - 40 to 42 ps
+     - 32 to 35 ps
+   * - ``clk_reg``, 1.0
      - 52 to 55 ps
      - 40 to 42 ps
      - 33 to 35 ps
 
-In the base trial's sign-off timing (run 033) the registers in use end at
-387 ps at SS and only the spare flops lie beyond it, up to 410 ps. The
-port budgets count from the mean arrival, so a top balanced to the mean
-sees no change. A top that balances to the longest clock path of the
-models would see 18 ps more at SS than with 1.0, and this is a known
-weakness of 1.2 until the spare flops are clocked nearer the mean.
+The narrow revision's 1.2 views were not yet rebuilt from its layout of
+run 034.
 
 Spare cells
 ~~~~~~~~~~~

@@ -25,27 +25,40 @@ the 1.0 views takes 1.2 unchanged. The layout changes are these:
 
 Run 033 (``runs/033-release-1.2-analysis.rst``) gives the analysis of the
 1.1 layouts that led to these changes and the trial layouts that judged
-them. On the base revision's trial the hold buffers fell from 12,268 to
-3,151, the cell area from 16,145.6 to 15,176 um2 and the typical power from
-199.96 to 198.16 mW (an estimate, because the SRAM models are typical only),
-with setup at SS at +61.2 ps and hold at FF at +11.2 ps.
+them, and run 034 (``runs/034-release-1.2-record.rst``) records the
+sign-off figures of both 1.2 layouts. On the base revision the hold buffers
+fell from 12,268 to 3,943, the cell area from 16,145.6 to 15,209 um2 and
+the typical power from 199.96 to 198.66 mW (an estimate, because the SRAM
+models are typical only), with setup at SS at +25.2 ps and hold at FF at
++11.8 ps. On the narrow revision the hold buffers fell from 9,720 to 4,430
+and the cell area from 15,832.4 to 15,348 um2, power stayed at 199.33 mW,
+setup at SS is +35.7 ps and hold at FF +11.1 ps. The narrow revision's
+whole record run ended ``SIGNOFF OPEN``, with every check passed but the
+open power and area goals.
+
+The base revision's worst setup path, ``ldret_in[39]`` to
+``u_ldret.north[39]``, has +25.2 ps because hold repair on the extracted
+wires resized the input buffer of that port to ``HB1xp67``, which drives
+12 fF with a 280 ps slew. Hold repair may size cells as well as add them,
+and with the hold cells allowed it took one for a resize. The next path has
++46.3 ps. The flow must keep the hold cells to the cells that hold repair
+adds before the release.
 
 These 1.2 targets are not met and stand in ``tb/pending``:
 
-- Typical power, at most 189.96 mW (base) and 189.29 mW (narrow). The SRAMs
-  take 160 mW and the registers 17.3 mW of the 198 mW, and both are set by
-  the RTL and the workload.
-- The narrow revision's cell area, at most 15,040 um2 (15,308 um2 on its
-  trial). Its clock tree takes 1,030 buffers against 804 in base.
-- The narrow revision's hold buffers, at most 4,000 (4,656 on its trial).
+- Typical power, at most 189.96 mW (base) and 189.29 mW (narrow), against
+  198.66 and 199.33 mW. The SRAMs take 160 mW and the registers 17.3 mW,
+  and both are set by the RTL and the workload.
+- The narrow revision's cell area, at most 15,040 um2 (15,348 um2). Its
+  clock tree takes about 1,030 buffers against about 800 in base.
+- The narrow revision's hold buffers, at most 4,000 (4,430).
   Most stand behind ``ldret_in`` and ``l2_fill_data``, whose input budgets
   leave the north stage too little setup slack for an early clock.
 
-A spare flop that no ungated leaf net passes near is clocked through a
-buffer of its own beside the nearest leaf net's driver and a wire of up to
-120 um, so these flops are clocked up to 23 ps after the latest register in
-use. The mean arrival does not move, but the longest clock path of the
-timing models rises by 18 ps at SS (``doc/integration.rst``).
+The spare flops that no ungated leaf net passes within 10 um are hung on
+the tree as the SRAM clocks are. Clocked first through a buffer beside a
+leaf net's driver, one of them had 78 ps of clock slew at TT, over the 60 ps
+that sign-off allows (run 034).
 
 Release 1.2 has not been built by ``make signoff`` yet, and no 1.2 layout
 has a whole sign-off run with the release bars. Use release 1.1 until then.

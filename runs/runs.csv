@@ -41,3 +41,9 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 031,2026-12-21,c20e226,sign-off,22.0,0.0,10.4,,0,114131,34829,base: ECO configuration run with the release bars in the working checkout; SIGNOFF PASS 30 checks with record 17/17 and goals 8/8; narrow release-bar run and the clean-clone release not yet run
 032,2026-12-21,2c2e25e,sign-off,22.0,0.0,10.4,,0,114131,34829,base: release 1.1; one make signoff from a clean clone rebuilt the 1.0 final DEF to its hash and the ECO DEF to run 030's; signoff run --release of the ECO configuration 30 checks pass with record 17/17 and goals 8/8; two-step equivalence; project checks 6/6; views; SIGNOFF PASS
 032,2026-12-21,2c2e25e,sign-off,26.1,0.0,4.5,,0,111772,34500,narrow: release 1.1 in the same make signoff; 1.0 and ECO DEF as recorded; signoff run --release 30 checks pass with record and goals; equivalence; checks 6/6; pins 0 moved; SIGNOFF PASS
+033,2026-12-21,0cf5e31+work tree,sign-off partial,+55.3,0.0,12.1,,0,104635,15265.7,base trial 3: chains again by leaf after the tree, hold cells with 30 ps setup margin, eight tree settings tried; 3946 hold buffers; power 198.26 mW; clock within 3.9 ps of 1.0
+033,2026-12-21,0cf5e31+work tree,sign-off partial,+61.2,0.0,11.2,,0,103603,15176.1,base trial 5: root buffer trimmed at the tree stage and by flavour on extraction; 3151 hold buffers; power 198.16 mW; clock within 2.9 ps of 1.0
+033,2026-12-21,0cf5e31+work tree,route,+28.7,0.0,11.4,,0,105283,15308.2,narrow trial 6 (flow figures): 4656 hold buffers, over the 4000 aimed
+034,2026-12-21,bc3e065,sign-off,+60.6,0.0,11.2,,0,103581,15174.9,base: whole run with --record; FAIL clocks (78 ps clock slew at spare_21_flop); goals open on power; 3129 hold buffers
+034,2026-12-21,d3bccc2,sign-off partial,+25.2,0.0,11.8,,0,104414,15208.8,base after the spare clock fix: placement parasitics slack power routing with --record pass; 3943 hold buffers; worst setup path on an input buffer resized to HB1xp67; project checks 8 of 8
+034,2026-12-21,d3bccc2,sign-off,+35.7,0.0,11.1,,0,105804,15348.4,narrow: whole run with --record; SIGNOFF OPEN, 28 passed, goals open on power (199.33 mW) and cell area; clock slew 27.4 ps; 4430 hold buffers
