@@ -4,6 +4,7 @@
     "rtl/kloof_pkg.sv",
     "rtl/kloof_icg.sv",
     "rtl/kloof_sync2.sv",
+    "rtl/kloof_sync2_clear.sv",
     "rtl/kloof_rst_sync.sv",
     "rtl/kloof_sram_bank.sv",
     "rtl/kloof_sram_tag.sv",

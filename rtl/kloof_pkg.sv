@@ -43,7 +43,7 @@ package kloof_pkg;
   // ID register (release 1.1): block code, major and minor release
   localparam logic [15:0] ID_BLOCK = 16'h4B54;
   localparam logic [7:0] ID_MAJOR = 8'd1;
-  localparam logic [7:0] ID_MINOR = 8'd1;
+  localparam logic [7:0] ID_MINOR = 8'd2;
 
   // latency FIFO entry: one quad, or one part of a quad
   localparam int LOC_W = SET_W + WAY_W + OFFSET_W;

@@ -23,6 +23,7 @@ module kloof_regs
   output logic               core_req,
   output core_op_t           core_op,
   input  logic               core_ack,
+  input  logic               core_busy,
   input  logic [31:0]        core_rdata
 );
 
@@ -38,6 +39,8 @@ module kloof_regs
   logic [7:0]                address;
   logic [COMMAND_W-1:0]      wdata;
   logic                      ack_sync;
+  logic                      busy_sync;
+  logic                      start;
   logic                      core_write;
   logic                      core_read;
   core_op_t                  op;
@@ -63,6 +66,12 @@ module kloof_regs
     .q   (ack_sync)
   );
 
+  kloof_sync2 u_busy_sync (
+    .clk (clk),
+    .d   (core_busy),
+    .q   (busy_sync)
+  );
+
   // decode the accesses that need the core
   assign core_write = write & (address == REG_COMMAND);
   assign core_read = ~write & ((address == REG_STATUS) | (address == REG_HIT_COUNT) | (address == REG_MISS_COUNT));
@@ -77,6 +86,11 @@ module kloof_regs
     endcase
   end
 
+  // Start a core access only once the core is idle and has dropped its last
+  // acknowledge. After a reset of this side the core may still be finishing
+  // an access that it took before, such as an invalidate.
+  assign start = ~rst & (state == IDLE) & request & (core_write | core_read) & ~ack_sync & ~busy_sync;
+
   // four-phase port, with a four-phase handshake to the core inside it
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,13 +102,10 @@ module kloof_regs
     end else begin
       case (state)
         IDLE: begin
-          if (request & (core_write | core_read)) begin
-            // start only once the core has dropped its last acknowledge
-            if (~ack_sync) begin
-              core_req <= 1'b1;
-              state <= WAIT_CORE;
-            end
-          end else if (request) begin
+          if (start) begin
+            core_req <= 1'b1;
+            state <= WAIT_CORE;
+          end else if (request & ~core_write & ~core_read) begin
             if (address == REG_CTRL) begin
               if (write) begin
                 ctrl <= wdata[CTRL_W-1:0];
@@ -130,9 +141,9 @@ module kloof_regs
     end
   end
 
-  // hold the access steady while the request is up
+  // load the access with the rising request and hold it
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (start) begin
       core_op <= op;
     end
   end

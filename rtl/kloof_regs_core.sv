@@ -5,12 +5,14 @@ module kloof_regs_core
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      reg_rst,
 
   // from the register side
   input  logic [CTRL_W-1:0]         ctrl,
   input  logic                      core_req,
   input  core_op_t                  core_op,
   output logic                      core_ack,
+  output logic                      core_busy,
   output logic [31:0]               core_rdata,
 
   // core control
@@ -65,10 +67,14 @@ module kloof_regs_core
     .q   (ctl_count)
   );
 
-  kloof_sync2 u_req_sync (
-    .clk (clk),
-    .d   (core_req),
-    .q   (req_sync)
+  // A reset of the register side drops its request. Emptying this
+  // synchronizer then makes sure that the core sees the request low, even
+  // when clk_core is stopped through the reset.
+  kloof_sync2_clear u_req_sync (
+    .clk   (clk),
+    .clear (reg_rst),
+    .d     (core_req),
+    .q     (req_sync)
   );
 
   // register the unit inputs
@@ -97,9 +103,9 @@ module kloof_regs_core
     end
   end
 
-  // take the access while the request is seen high
+  // take the access as the request is seen high
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if ((state == IDLE) & req_sync) begin
       op <= core_op;
     end
   end
@@ -123,6 +129,7 @@ module kloof_regs_core
     if (rst) begin
       state <= IDLE;
       core_ack <= 1'b0;
+      core_busy <= 1'b0;
       ctl_hold <= 1'b0;
       ctl_invalidate <= 1'b0;
       ctl_clear_error <= 1'b0;
@@ -134,6 +141,7 @@ module kloof_regs_core
       case (state)
         IDLE: begin
           if (req_sync) begin
+            core_busy <= 1'b1;
             state <= ACT;
           end
         end
@@ -166,6 +174,7 @@ module kloof_regs_core
             ctl_invalidate <= 1'b1;
             ctl_hold <= 1'b0;
             if (abandoned | ~req_sync) begin
+              core_busy <= 1'b0;
               state <= IDLE;
             end else begin
               core_ack <= 1'b1;
@@ -176,6 +185,7 @@ module kloof_regs_core
         default: begin
           if (~req_sync) begin
             core_ack <= 1'b0;
+            core_busy <= 1'b0;
             state <= IDLE;
           end
         end

@@ -320,6 +320,7 @@ module kloof_tl1
   logic              core_req;
   core_op_t          core_op;
   logic              core_ack;
+  logic              core_busy;
   logic [31:0]       core_rdata;
 
   kloof_regs u_regs (
@@ -335,16 +336,19 @@ module kloof_tl1
     .core_req   (core_req),
     .core_op    (core_op),
     .core_ack   (core_ack),
+    .core_busy  (core_busy),
     .core_rdata (core_rdata)
   );
 
   kloof_regs_core u_regs_core (
     .clk             (clk_core),
     .rst             (core_rst),
+    .reg_rst         (reg_rst),
     .ctrl            (ctrl),
     .core_req        (core_req),
     .core_op         (core_op),
     .core_ack        (core_ack),
+    .core_busy       (core_busy),
     .core_rdata      (core_rdata),
     .ctl_enable      (ctl_enable),
     .ctl_count       (),

@@ -19,7 +19,7 @@ gds = "build/$rev/final/kloof_tl1.gds"
 [frozen]
 start = "build/old-releases/build/$rev/final/kloof_tl1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout of the 1.1 function, so its netlist, placement and clock tree are new; the top places the block by its 1.0 LEF, so ports, pin shapes, pin order and outline are kept"
+reason = "release 1.2 is a new layout, with the register port mended and ID 0x4B54_0102, so its netlist, placement and clock tree are new; the top places the block by its 1.0 LEF, so ports, pin shapes, pin order and outline are kept"
 
 # Kit SRAMs; the kit ships no usable model for the tag and FIFO macros.
 # Ports without a budget in the specification: the flow's own timing of the scan pins,
@@ -104,25 +104,32 @@ reason = "scan_mode takes the reset pins past the synchronizers to the reset flo
 scheme = "synchroniser"
 from = ["u_regs.ctrl*", "u_regs.core_req*"]
 to = ["u_regs_core.u_enable_sync.meta*", "u_regs_core.u_count_sync.meta*", "u_regs_core.u_req_sync.meta*"]
-reason = "CTRL bits and the access request are levels from clk_reg into two-flop synchronizers on clk_core"
+gated_by = ["u_reset.reg_rst"]
+reason = "CTRL bits and the access request are levels from clk_reg into two-flop synchronizers on clk_core; the register side's reset clears the request synchronizer, and is released only while the request is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.reg_rst"]
+to = ["u_regs_core.u_req_sync.meta*", "u_regs_core.u_req_sync.q*"]
+reason = "the register side's reset clears both stages of the core's request synchronizer asynchronously, so that a request dropped by the reset can't come out while clk_core is stopped; it is released while core_req is low, which it stays for two more clk_reg edges"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs_core.core_ack*"]
-to = ["u_regs.u_ack_sync.meta*"]
-reason = "the access acknowledge is a level from clk_core into a two-flop synchronizer on clk_reg"
+from = ["u_regs_core.core_ack*", "u_regs_core.core_busy*"]
+to = ["u_regs.u_ack_sync.meta*", "u_regs.u_busy_sync.meta*"]
+reason = "the access acknowledge and the core's busy flag are levels from clk_core into two-flop synchronizers on clk_reg"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_op*"]
 to = ["u_regs_core.op*"]
-reason = "core_op is loaded with the rising request and held until the acknowledge returns; op is taken last as the synchronized request leaves idle"
+reason = "core_op is loaded only with the rising request, which waits until the synchronized busy flag and acknowledge of the core are low, so it holds while the core may act on it; op is taken as the synchronized request leaves idle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs_core.core_rdata*"]
 to = ["u_regs.reg_rdata*"]
-reason = "core_rdata is loaded with the rising acknowledge and held until the next access; reg_rdata takes it only after the synchronized acknowledge"
+reason = "core_rdata is loaded with the rising acknowledge and held until the next access or a repeated answer after a core reset; reg_rdata takes it on the synchronized acknowledge, within two clk_reg periods, and rst_core_n stays low for at least 16 core clocks, which is longer"
 
 [[crossing]]
 scheme = "static"

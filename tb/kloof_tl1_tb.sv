@@ -303,8 +303,8 @@ module kloof_tl1_tb;
   localparam logic [7:0] MISS_COUNT = 8'h10;
   localparam logic [7:0] ID = 8'h14;
 
-  // ID value of release 1.1: BLOCK 0x4B54, MAJOR 1, MINOR 1
-  localparam logic [31:0] ID_VALUE = 32'h4B54_0101;
+  // ID value of release 1.2: BLOCK 0x4B54, MAJOR 1, MINOR 2
+  localparam logic [31:0] ID_VALUE = 32'h4B54_0102;
 
   localparam logic [31:0] INVALIDATE = 32'h1;
   localparam logic [31:0] CLEAR_ERROR = 32'h2;
@@ -431,6 +431,7 @@ module kloof_tl1_tb;
 
   int          errors;
   longint      cycle;
+  bit          core_clock_stop;
   longint      watchdog_cycles;
   longint      core_ticks;
   int          core_fall_edges;
@@ -571,11 +572,13 @@ module kloof_tl1_tb;
   // Clocks and reset tracking
   // ------------------------------------------------------------------
 
+  // a test can stop clk_core, which then stays low until it is started again
   initial begin
     clk_core = 1'b0;
     forever begin
       #(period_ns / 2.0 * 1ns);
-      clk_core = ~clk_core;
+      if (clk_core || !core_clock_stop)
+        clk_core = ~clk_core;
     end
   end
 
@@ -2832,6 +2835,107 @@ module kloof_tl1_tb;
     wait_idle("after both resets");
   endtask
 
+  // A register reset while clk_core is stopped drops an invalidate that the
+  // core has taken. The core must serve the next access as that access.
+  task automatic test_clock_stop_invalidate();
+    logic [31:0] data;
+    bit          dropped;
+    int          misses;
+    int          waited;
+
+    set_quiet_traffic();
+
+    note("invalidate dropped with clk_core stopped, then a core access");
+    for (int round = 0; round < 4; round++) begin
+      invalidate_cache();
+      clear_counters();
+      l2_hold_all = 1'b1;
+      misses = 3 + round;
+      for (int i = 0; i < misses; i++)
+        send(one_line_quad(TILED, fresh_line(TILED, -1)));
+      for (waited = 0; waited < 1000 && fills_outstanding() < misses; waited++)
+        @(posedge clk_core);
+      if (fills_outstanding() != misses)
+        fail($sformatf("%0d fills outstanding, expected %0d", fills_outstanding(), misses));
+      wait_cycles(20);
+
+      // the core takes the invalidate and waits for the held fills
+      reg_start(1'b1, COMMAND, INVALIDATE, 1'b0, 4000);
+      repeat (12) @(posedge clk_reg);
+      core_clock_stop = 1'b1;
+      repeat (2) @(posedge clk_reg);
+      reg_reset(5);
+      wait_reg_running();
+      if (round % 2 == 0)
+        reg_start(1'b0, MISS_COUNT, 32'd0, 1'b0, 4000);
+      else
+        reg_start(1'b1, COMMAND, CLEAR_COUNTERS, 1'b0, 4000);
+      repeat (8) @(posedge clk_reg);
+      core_clock_stop = 1'b0;
+      l2_hold_all = 1'b0;
+      reg_finish(data, dropped);
+      if (dropped)
+        fail("core access after a register reset with clk_core stopped did not complete");
+      else if (round % 2 == 0 && data !== 32'(misses))
+        fail($sformatf("MISS_COUNT %0d after a register reset dropped an invalidate with clk_core stopped, expected %0d",
+                       data, misses));
+      wait_idle("dropped invalidate", 4000);
+      resident.delete();
+      if (round % 2 == 1)
+        reg_expect(MISS_COUNT, 32'd0, "CLEAR_COUNTERS after a register reset dropped an invalidate with clk_core stopped");
+    end
+
+  endtask
+
+  // A register reset while clk_core is stopped drops a read, swept over the
+  // clock at which the clock stops. The core must not act on a request that
+  // rose and was dropped while its clock stood.
+  task automatic test_clock_stop_read();
+    logic [35:0] lines [4];
+    int          requests_before;
+
+    set_quiet_traffic();
+
+    note("read dropped with clk_core stopped at each clock of its crossing");
+    for (int stop = 0; stop < 24; stop++) begin
+      invalidate_cache();
+      clear_counters();
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = fresh_line(TILED, -1);
+        send(one_line_quad(TILED, lines[i]));
+      end
+      wait_idle("lines for the dropped read");
+      l2_inject.push_back({4'd5, 1'b0, 256'hDEAD});
+      wait_idle("stray beat before the dropped read");
+
+      reg_start(1'b0, STATUS, 32'd0, 1'b0, 4000);
+      while (reg_req !== 1'b1)
+        @(posedge clk_core);
+      wait_cycles(stop / 2);
+      core_clock_stop = 1'b1;
+      repeat (2) @(posedge clk_reg);
+      if (!reg_done) begin
+        reg_reset(5);
+        wait_reg_running();
+        repeat (6) @(posedge clk_reg);
+      end
+      core_clock_stop = 1'b0;
+      wait_cycles(200);
+
+      // nothing was written, so nothing may have changed
+      reg_expect(MISS_COUNT, 32'd4, "MISS_COUNT after a read dropped with clk_core stopped");
+      reg_expect(STATUS, 32'h1, "FILL_ERROR after a read dropped with clk_core stopped", 32'h1);
+      requests_before = l2_requests;
+      for (int i = 0; i < 4; i++)
+        send(one_line_quad(TILED, lines[i]));
+      wait_idle("lines after the dropped read");
+      if (l2_requests != requests_before)
+        fail($sformatf("%0d lines fetched again after a read dropped with clk_core stopped",
+                       l2_requests - requests_before));
+      write_register(COMMAND, CLEAR_ERROR);
+    end
+  endtask
+
   task automatic test_invalidate();
     logic [31:0] data;
     logic [35:0] held;
@@ -3171,6 +3275,8 @@ module kloof_tl1_tb;
     wait (test_started);
     if (test_name == "reg_reset") begin
       test_reg_reset();
+      test_clock_stop_invalidate();
+      test_clock_stop_read();
       test_finished = 1'b1;
     end
   end
@@ -3214,6 +3320,7 @@ module kloof_tl1_tb;
   initial begin
     test_started = 1'b0;
     test_finished = 1'b0;
+    core_clock_stop = 1'b0;
     errors = 0;
     cycle = 0;
     core_ticks = 0;

@@ -65,7 +65,7 @@ fi
 
 # Register block with resets and the core side
 if build regs --top-module kloof_regs_tb \
-    "$rtl/kloof_pkg.sv" "$rtl/kloof_sync2.sv" "$rtl/kloof_rst_sync.sv" "$rtl/kloof_reset.sv" \
+    "$rtl/kloof_pkg.sv" "$rtl/kloof_sync2.sv" "$rtl/kloof_sync2_clear.sv" "$rtl/kloof_rst_sync.sv" "$rtl/kloof_reset.sv" \
     "$rtl/kloof_regs.sv" "$rtl/kloof_regs_core.sv" "$root/tests/unit/kloof_regs_tb.sv"; then
   echo "run_front: kloof_regs"
   run regs kloof_regs_tb
