@@ -129,7 +129,12 @@ without contention.
    * - Condition
      - Effect on the response
    * - each lookup group after the first (lines beyond LOOKUPS)
-     - one more clock, and the next quad is taken one clock later
+     - one more clock, for this quad and every quad behind it;
+       ``tex_req_ready`` falls only once the stages ahead of the lookup are
+       full
+   * - a lookup group with a miss
+     - the quads behind it are looked up 2 x LOOKUPS + 5 clocks later (13
+       at LOOKUPS 4, 9 at 2)
    * - each read pass after the first (bank conflict)
      - one more clock
    * - a fill beat written to a bank that the read needs
@@ -183,7 +188,9 @@ The block sends one request for each lookup that misses and finds no miss
 already outstanding for the same line and layout. At most 16 requests are
 outstanding, one per identifier. An identifier stays outstanding from its
 request until both of its fill beats have arrived, and is never sent again
-before that. Which free identifier the block picks is up to the block. Requests leave
+before that. For dropping beats, an identifier counts from the allocation
+of its miss, which can come before its request while ``l2_req_ready`` is
+low. Which free identifier the block picks is up to the block. Requests leave
 in the order their misses were found, at most one per clock.
 
 The layout is not sent, because the L2 returns memory by address. When one
@@ -243,7 +250,11 @@ returned only after both beats are in.
 
 A beat is dropped, returns its credit and sets ``STATUS.FILL_ERROR`` when
 its identifier is not outstanding, or when it repeats a beat number already
-received for that identifier. Note that a duplicate beat that arrives after
+received for that identifier. For dropping beats, an identifier counts from
+the allocation of its miss, which can come before its request while
+``l2_req_ready`` is low. ``FILL_ERROR`` is set on the clock of the dropped
+beat's credit pulse, and a ``STATUS`` read raised after that pulse shows
+it. Note that a duplicate beat that arrives after
 its identifier has been sent again for another line cannot be told from a
 real beat, and will corrupt that line. The L2 must send each beat exactly
 once.
@@ -310,7 +321,7 @@ Register port
    * - ``reg_rdata``
      - out
      - 32
-     - read data while ``reg_ack`` is high, zero otherwise
+     - read data while ``reg_ack`` is high for a read, zero otherwise
 
 The port runs on ``clk_reg`` and uses a four-phase handshake:
 
@@ -319,13 +330,16 @@ The port runs on ``clk_reg`` and uses a four-phase handshake:
 2. The block raises ``reg_ack``. For a read, ``reg_rdata`` holds the value
    while ``reg_ack`` is high.
 3. You lower ``reg_req``. The other inputs are then free.
-4. The block lowers ``reg_ack``. You can start the next access after that.
+4. The block lowers ``reg_ack`` on the second ``clk_reg`` edge after
+   ``reg_req`` falls. You can start the next access after that.
 
 Accesses to ``CTRL``, ``ID`` and unmapped addresses never wait for the core and
 are acknowledged within four ``clk_reg`` edges of ``reg_req`` rising. The
 other registers are served by the core through a handshake across the
 clocks. While the core is out of reset and ``clk_core`` runs, they are
-acknowledged within twelve ``clk_reg`` edges, except ``INVALIDATE`` (below).
+acknowledged within twelve ``clk_reg`` edges, except ``INVALIDATE`` (below),
+and an access after a register reset that dropped an ``INVALIDATE``, which
+waits until that invalidate has finished.
 
 Register map
 ~~~~~~~~~~~~
@@ -353,8 +367,8 @@ Register map
      - ``STATUS``
      - read
      - 0x0
-     - 0 ``FILL_ERROR`` (a beat was dropped), 1 ``BUSY`` (a quad or miss in
-       flight)
+     - 0 ``FILL_ERROR`` (a beat was dropped), 1 ``BUSY`` (a quad, miss or
+       fill beat in the block)
    * - 0x0C
      - ``HIT_COUNT``
      - read
@@ -368,21 +382,24 @@ Register map
    * - 0x14
      - ``ID``
      - read
-     - 0x4B54_0101
-     - 31:16 ``BLOCK`` (0x4B54), 15:8 ``MAJOR`` (1), 7:0 ``MINOR`` (1);
+     - 0x4B54_0102
+     - 31:16 ``BLOCK`` (0x4B54), 15:8 ``MAJOR`` (1), 7:0 ``MINOR`` (2);
        added in release 1.1
 
 Unused bits read as zero and ignore writes. Other addresses read as zero
 and ignore writes, and so do writes to ``STATUS``, the counters and ``ID``. A read
 of ``COMMAND`` returns zero and does nothing. A write to ``COMMAND`` carries
 out every command whose bit is set, and a write of zero does nothing.
+``CLEAR_ERROR`` and ``CLEAR_COUNTERS`` take effect when the write reaches
+the core, before an ``INVALIDATE`` of the same write drains the block, so
+lookups resolved during the drain are counted.
 
 ``CTRL`` lies in the ``clk_reg`` domain and takes its new value on the
 ``clk_reg`` edge that raises ``reg_ack``. The core sees its bits as levels
-through two-flop synchronizers. ``tex_req_ready`` follows a change of
-``ENABLE`` from the fourth ``clk_core`` edge after that ``clk_reg`` edge,
-so a quad can still be accepted on any of those four edges. ``COUNT``
-takes effect after the same delay.
+through two-flop synchronizers. From the fourth ``clk_core`` edge after
+that ``clk_reg`` edge, ``tex_req_ready`` follows the new ``ENABLE``, so a
+quad can still be accepted under the old value on the first three of those
+edges. ``COUNT`` takes effect after the same delay.
 
 ``ID`` tells software which block and which release it is talking to.
 ``BLOCK`` is 0x4B54 for every Kloof-TL1, and ``MAJOR`` and ``MINOR`` give the
@@ -412,18 +429,20 @@ the counts for any sequence under that condition.
 
 ``STATUS.FILL_ERROR`` stays set until ``CLEAR_ERROR`` or a core reset.
 ``STATUS.BUSY`` is 1 from the acceptance of a quad until its response has
-transferred and its misses are complete.
+transferred and its misses are complete, and while a fill beat passes
+through the block.
 
 Invalidate
 ~~~~~~~~~~
 
-A write of ``COMMAND.INVALIDATE`` lowers ``tex_req_ready`` and keeps it low
-until the acknowledgement. Quads accepted before that complete and return
-correct data, and may hit on the old contents. The block waits until the
-pipeline, the latency FIFO, the east buffer and the miss table are empty,
-empties the cache in one clock, and then acknowledges. A quad accepted
-after the acknowledgement misses on every line. The counters, ``CTRL`` and
-``FILL_ERROR`` are unchanged.
+``INVALIDATE`` lowers ``tex_req_ready`` until the cache has been emptied,
+which is shortly before the acknowledgement. Quads accepted before that
+complete and return correct data, and may hit on the old contents. The
+block waits until the pipeline, the latency FIFO, the east buffer and the
+miss table are empty, empties the cache in one clock, and then
+acknowledges. A quad accepted after that misses on every line that the
+cache held before the command. The counters, ``CTRL`` and ``FILL_ERROR``
+are unchanged.
 
 Because the east buffer must drain, the acknowledgement waits for as long
 as you hold ``tex_rsp_ready`` low with responses pending, and for every
@@ -436,7 +455,8 @@ Resets
 Each domain has its own active-low reset pin. The pin is asserted
 asynchronously, and the domain enters and leaves reset on clock edges as
 the specification, section "Clocks and resets", states. The clock must run
-during reset. Edges below are counted on the domain's own clock from the
+during reset, and ``rst_core_n`` must stay low for at least 16 ``clk_core``
+cycles. Edges below are counted on the domain's own clock from the
 pin change.
 
 .. list-table::
@@ -511,8 +531,9 @@ Scan
 
 For functional operation you must hold ``scan_en`` and ``scan_mode`` low.
 ``scan_in`` and ``scan_out`` carry 17 chains: chains 0 to 15 on
-``clk_core`` and chain 16 on ``clk_reg``. With ``scan_mode`` high the reset
-pins reach the flops without synchronization.
+``clk_core`` and chain 16 on ``clk_reg``. With ``scan_mode`` high each reset
+pin replaces its synchronizer's output, so the domain's flops enter and
+leave reset on the third edge after the pin changes.
 
 Where requests meet
 -------------------
@@ -553,9 +574,11 @@ One line in two layouts
 
 Invalidate against traffic
   Quads accepted before the command reaches the core complete against the
-  old contents. The block accepts no quad until the acknowledgement, and
-  quads after it miss. Which quad is the last one before the command takes
-  effect is free.
+  old contents. ``INVALIDATE`` lowers ``tex_req_ready`` until the cache has
+  been emptied, which is shortly before the acknowledgement. A quad
+  accepted after that misses on every line that the cache held before the
+  command. Which quad is the last one before the command takes effect is
+  free.
 
 Register accesses against either reset
   See "Resets". A core reset delays accesses that need the core, and a
@@ -580,9 +603,10 @@ Full latency FIFO
   dropped and the order is kept.
 
 Full miss table
-  A lookup that would need a seventeenth outstanding miss waits until one
-  outstanding line has both beats, and its own request leaves after that.
-  Quads behind it wait, and quads ahead of it return as their fills arrive.
+  A lookup group whose misses need more miss entries than are free waits,
+  with the quads behind it, until an entry is free for each of them, and
+  its requests then leave together. Quads ahead of it return as their
+  fills arrive.
 
 Back-pressure
   ``tex_rsp_ready`` low holds the response on the port and eventually

@@ -352,7 +352,8 @@ line) are flops, so invalidate clears them in one clock.
 A lookup hits when a valid way of its set holds its tag and layout.
 
 A miss allocates a way of the set. The victim is the lowest-numbered
-invalid way that is free, else the PLRU choice among the free ways. A way
+invalid way that is free, else the way that the PLRU tree reaches from
+its root, turning at each node away from a side with no free way. A way
 is free when neither in-use bit is set and no other lookup of the same
 group hit or allocated it. Tree PLRU over 8 ways is updated on every hit
 and allocation. A line is valid from its allocation, before its fill.
@@ -400,7 +401,8 @@ The miss table has 16 entries, each with line address, layout, set, way
 and the beats received. A lookup that misses first searches the table for
 a busy entry of the same line and layout, and shares it if found.
 Otherwise it takes a free entry and queues one L2 request. When the table
-is full, the group waits in T2.
+has too few free entries for the group's misses, the group waits in T2
+with the entries it has claimed.
 
 Requests leave one per clock, in allocation order, on ``l2_req_*`` with
 ``l2_req_id`` the entry number. Each busy entry is requested exactly once.
@@ -530,7 +532,7 @@ The register port is four-phase: the requester raises ``reg_req`` with
    * - 0x14
      - ``ID``
      - read
-     - 0x4B54_0101
+     - 0x4B54_0102
      - 31:16 ``BLOCK`` (0x4B54), 15:8 ``MAJOR``, 7:0 ``MINOR``; release 1.1 on
 
 Other addresses read as zero and ignore writes. ``CTRL`` lies in the
@@ -543,13 +545,18 @@ count lookups, up to LOOKUPS per clock, wrap at 2^32, and are cleared by
 ``COMMAND``, ``STATUS``, ``HIT_COUNT`` and ``MISS_COUNT`` need the core: the
 access crosses to clk_core by a four-phase handshake through two-flop
 synchronizers and is acknowledged when the core has answered. A read takes
-a snapshot of status and counters at that moment. ``INVALIDATE`` is
+a snapshot of status and counters at that moment. The register side loads
+the access only on the clock that raises the request, and raises the
+request only while the core's acknowledge and busy flag, both
+synchronized to clk_reg, are low. The busy flag is high from the clock on
+which the core takes a request until it is idle again with the request
+seen low. ``INVALIDATE`` is
 acknowledged when the cache is empty (below). Accesses to ``CTRL``, ``ID``
 and unmapped addresses never wait for the core.
 
 ``ID`` tells software which block and which release it talks to. The block
 code 0x4B54 is the ASCII of "KT" (Kloof texture), and ``MAJOR`` and
-``MINOR`` give the release, 1 and 1 for release 1.1. Both outlines read the
+``MINOR`` give the release of the RTL, 1 and 2 for release 1.2. Both outlines read the
 same value. Release 1.0 has no ``ID`` register and reads zero at 0x14, so
 software takes a zero there as release 1.0. ``ID`` is constant logic into
 the read-data register on the clk_reg side, so it reads while the core is
@@ -560,10 +567,11 @@ to it are acknowledged and ignored. Release 1.1 adds it to the signed-off
 Invalidate
 ~~~~~~~~~~
 
-``INVALIDATE`` holds ``tex_req_ready`` low, waits until the pipeline, the
-FIFO, the east buffer and the miss table are empty, clears every valid and
-in-use flop in one clock, and then acknowledges. A quad that arrives after
-the acknowledgement misses.
+``INVALIDATE`` lowers ``tex_req_ready`` until the cache has been emptied,
+which is shortly before the acknowledgement. It waits until the pipeline,
+the FIFO, the east buffer and the miss table are empty, clears every valid
+and in-use flop in one clock, and then acknowledges. A quad accepted after
+that misses on every line that the cache held before the command.
 
 Resets of one domain
 --------------------
@@ -574,8 +582,9 @@ Resets of one domain
   ``tex_req_ready``, ``tex_rsp_valid``, ``l2_req_valid`` and
   ``l2_fill_credit`` are low. The integration must reset this instance's
   side of the L2 port with the same pin, since its credits and outstanding
-  requests are lost. The pin must stay low until both sides are in reset
-  and every credit pulse in flight has arrived, and the L2 side holds
+  requests are lost. The pin must stay low for at least 16 ``clk_core``
+  cycles, until both sides are in reset and every credit pulse in flight
+  has arrived, and the L2 side holds
   ``l2_req_ready`` low while it is in reset. Either side may then leave
   reset first. ``CTRL`` keeps its value: its synchronizers have no
   reset and sample it in every clock, so the core uses it from its first
@@ -585,9 +594,12 @@ Resets of one domain
 
 ``rst_reg_n`` alone
   ``CTRL`` returns to 0x3 and ``reg_ack`` stays low while the register side
-  is in reset. A register access in flight is dropped; the core side sees
-  its handshake request fall and returns to idle, finishing an invalidate
-  that had begun. Quads, misses and fills continue.
+  is in reset. A register access in flight is dropped. The register side's
+  reset also empties the core's request synchronizer, so the core sees the
+  request fall even while ``clk_core`` is stopped, and returns to idle,
+  finishing an invalidate that had begun. The next access that needs the
+  core waits for the core's busy flag to fall. Quads, misses and fills
+  continue.
 
 Pass-through
   Unaffected by either reset.
@@ -596,7 +608,8 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop with a synchronous reset, except the two flops
-of each reset synchronizer. Each pipeline stage has its own clock gate,
+of each reset synchronizer and of the core's request synchronizer, which
+have an asynchronous clear. Each pipeline stage has its own clock gate,
 or two where part of its registers advance on their own (Q0's skid buffer,
 A3's quad copy, D0's pass state, the east output register). A gate's
 enable is its registers' advance signal or the domain's reset, with
