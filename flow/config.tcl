@@ -120,6 +120,14 @@ set tree_choices {
   {{} {BUFx16f_ASAP7_75t_L}}
   {{-sink_clustering_size 40} {BUFx16f_ASAP7_75t_L}}
   {{-sink_clustering_size 48} {BUFx16f_ASAP7_75t_L}}
+  {{-sink_clustering_size 36} {}}
+  {{-sink_clustering_size 44} {}}
+  {{-sink_clustering_size 56} {}}
+  {{-sink_clustering_size 60} {}}
+  {{-sink_clustering_size 36} {BUFx16f_ASAP7_75t_L}}
+  {{-sink_clustering_size 44} {BUFx16f_ASAP7_75t_L}}
+  {{-sink_clustering_size 52} {BUFx16f_ASAP7_75t_L}}
+  {{-sink_clustering_size 56} {BUFx16f_ASAP7_75t_L}}
 }
 # Root buffers tried at the tree stage, and the range in ps at SS and the SS over FF ratio of the
 # shifts that they gave on the trials, as the choice of tree assumes them

@@ -39,6 +39,34 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $detached] SRAM clock pins taken off clk_core"
 
+# Move clk_reg registers that lie far from the rest next to them
+# The register port's few registers sit by its pins, but placement can leave one or two of them
+# tens of um away, and the small clk_reg tree then takes a level more for them, which put its
+# mean arrival 10 ps later than 1.0's. A register counts as far beyond 30 um, x plus y, from
+# the median of them all.
+set reg_group_radius 30
+set reg_sinks {}
+foreach iterm [[[$block findBTerm clk_reg] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend reg_sinks [$iterm getInst] }
+}
+set xs [lsort -integer [lmap inst $reg_sinks { lindex [$inst getLocation] 0 }]]
+set ys [lsort -integer [lmap inst $reg_sinks { lindex [$inst getLocation] 1 }]]
+set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+set moved 0
+foreach inst $reg_sinks {
+  lassign [$inst getLocation] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > $reg_group_radius * 1000} {
+    $inst setLocation $middle_x $middle_y
+    incr moved
+  }
+}
+if {$moved} {
+  detailed_placement
+}
+puts [format "cts: %d of %d clk_reg registers moved to %.1f %.1f um, beside the rest" $moved [llength $reg_sinks] \
+  [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]]
+
 # Build the trees, with the tool layer's bound on skew
 # The top balances its tree to the block's insertion delay, so the registers' mean arrival of
 # both clocks stays near the 1.0 layout's at every corner (drop-in rule). The builder's leaf
