@@ -21,7 +21,7 @@ step() {
   local name=$1
   shift
   echo "project_checks: $name ..."
-  "$@" 2>&1 | tee "$work/$name.log" | grep --line-buffered -E "^(scan_shift|reset_check|check_vt|check_utilization|clock_report|layout_cells|clock_arrival|  kloof)"
+  "$@" 2>&1 | tee "$work/$name.log" | grep --line-buffered -E "^(scan_shift|reset_check|check_vt|check_utilization|clock_report|layout_cells|clock_arrival|release_aims|  kloof)"
   local status=${PIPESTATUS[0]}
   local reason
   reason=$(pending_reason "$name")
@@ -77,6 +77,9 @@ else
   failed=$((failed + 1))
   failures="$failures clock_arrival"
 fi
+
+# Power and cell area of the same run against the release 1.2 aims
+step release_aims python3 scripts/release_aims.py --run "$signoff_run" --rev "$rev"
 
 [ -n "$failures" ] && echo "project_checks: failed:$failures"
 echo "$passed passed, $pending open, $failed failed"

@@ -74,5 +74,10 @@ expect_fail late_tree python3 scripts/clock_arrival.py --run "${SIGNOFF_RUN:-bui
 sed -f tests/cases/hold_drift/garbled.sed "$build/route/hold_global.txt" > "$work/garbled.txt"
 expect_fail garbled python3 scripts/hold_drift.py "$work/garbled.txt" "$build/route/hold_extracted.txt"
 
+# A sign-off report without its power figure
+python3 tests/cases/release_aims/drop_power.py "${SIGNOFF_RUN:-build/signoff/$top-$rev}/report.json" "$work/drop_power.json"
+expect_fail drop_power python3 scripts/release_aims.py --run "${SIGNOFF_RUN:-build/signoff/$top-$rev}" --rev "$rev" \
+  --report "$work/drop_power.json"
+
 echo "test_project_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
