@@ -69,7 +69,7 @@ expect_fail hold_bound python3 scripts/layout_cells.py --build "$build" --synth 
 
 # A 1.0 figure 6 ps off the sign-off run's, and a garbled hold report
 sed -f tests/cases/clock_arrival/late_tree.sed runs/clock-arrival-1.0.csv > "$work/late_tree.csv"
-expect_fail late_tree python3 scripts/clock_arrival.py --run "${SIGNOFF_RUN:-build/signoff/$top-$rev}" --rev base \
+expect_fail late_tree python3 scripts/clock_arrival.py --run "${SIGNOFF_RUN:-build/signoff/$top-$rev}" --rev "$rev" \
   --reference "$work/late_tree.csv"
 sed -f tests/cases/hold_drift/garbled.sed "$build/route/hold_global.txt" > "$work/garbled.txt"
 expect_fail garbled python3 scripts/hold_drift.py "$work/garbled.txt" "$build/route/hold_extracted.txt"
