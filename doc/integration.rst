@@ -69,19 +69,20 @@ release 1.0 was built by run 029 (``runs/029-release-1.0.rst``).
 Views of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is not released yet (``doc/release.rst``). ``make views`` writes
-the same nine views from each revision's 1.2 layout. The ports, pins,
-pin layers, pin order and outline are those of the 1.0 layout, so the
-abstract takes the 1.0 abstract's place and the floorplan of the top needs
-no change. The netlist, parasitics, constraints and timing models are new,
-because placement, clock tree and repair are new. Keep the 1.1 views until
-1.2 is released.
+Release 1.2 is not yet released by ``make signoff``. Both of its layouts
+have passed every check but ``record`` (``doc/release.rst``). ``make
+views`` writes the same nine views from each revision's 1.2 layout. The
+ports, pins, pin layers, pin order and outline are those of the 1.0 layout,
+so the abstract takes the 1.0 abstract's place and the floorplan of the top
+needs no change. The netlist, parasitics, constraints and timing models are
+new, because the register port's RTL, placement, clock tree and repair are
+new. ``rst_core_n`` must now stay low for at least 16 ``clk_core`` cycles
+(``doc/interface.rst``, "Resets").
 
 The mean clock arrival at the registers stays within 5 ps of 1.0 at every
-corner (the sign-off goals and the project check ``clock_arrival``), and
-the clock paths of the models stay within 4 ps of 1.0. In the base
-revision's views, built from its 1.2 layout of run 034, a rising edge with
-a 20 ps slew at the pin gives:
+corner (the sign-off goals and the project check ``clock_arrival``). The
+views built from the 1.2 layouts of run 035 give these clock paths for a
+rising edge with a 20 ps slew at the pin:
 
 .. list-table::
    :header-rows: 1
@@ -90,25 +91,30 @@ a 20 ps slew at the pin gives:
      - SS, min to max
      - TT, min to max
      - FF, min to max
-   * - ``clk_core``, 1.2
-     - 277 to 394 ps
-     - 207 to 295 ps
-     - 167 to 238 ps
-   * - ``clk_core``, 1.0
+   * - ``clk_core``, base 1.2
+     - 272 to 392 ps
+     - 203 to 292 ps
+     - 163 to 237 ps
+   * - ``clk_core``, base 1.0
      - 273 to 392 ps
      - 208 to 292 ps
      - 166 to 236 ps
-   * - ``clk_reg``, 1.2
-     - 51 to 55 ps
-     - 40 to 42 ps
-     - 32 to 35 ps
-   * - ``clk_reg``, 1.0
+   * - ``clk_core``, narrow 1.2
+     - 277 to 380 ps
+     - 203 to 286 ps
+     - 162 to 232 ps
+   * - ``clk_reg``, base 1.2
+     - 52 to 55 ps
+     - 40 to 43 ps
+     - 33 to 35 ps
+   * - ``clk_reg``, base 1.0
      - 52 to 55 ps
      - 40 to 42 ps
      - 33 to 35 ps
-
-The narrow revision's 1.2 views were not yet rebuilt from its layout of
-run 034.
+   * - ``clk_reg``, narrow 1.2
+     - 54 to 58 ps
+     - 42 to 45 ps
+     - 35 to 38 ps
 
 Spare cells
 ~~~~~~~~~~~

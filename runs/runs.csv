@@ -47,3 +47,9 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 034,2026-12-21,bc3e065,sign-off,+60.6,0.0,11.2,,0,103581,15174.9,base: whole run with --record; FAIL clocks (78 ps clock slew at spare_21_flop); goals open on power; 3129 hold buffers
 034,2026-12-21,d3bccc2,sign-off partial,+25.2,0.0,11.8,,0,104414,15208.8,base after the spare clock fix: placement parasitics slack power routing with --record pass; 3943 hold buffers; worst setup path on an input buffer resized to HB1xp67; project checks 8 of 8
 034,2026-12-21,d3bccc2,sign-off,+35.7,0.0,11.1,,0,105804,15348.4,narrow: whole run with --record; SIGNOFF OPEN, 28 passed, goals open on power (199.33 mW) and cell area; clock slew 27.4 ps; 4430 hold buffers
+035,2026-12-22,d7efc9a+work tree,route,+48.7,0.0,12.3,,0,,,base first build of the mended RTL (flow figures): clk_core 7.7 ps off 1.0 at SS after the flavour trim; 3529 hold buffers
+035,2026-12-22,d7efc9a+work tree,route,+46.3,0.0,10.1,,0,,,narrow first build (flow figures): clk_reg 9.8 ps off 1.0; two register-port flops 60 um from the rest; 3556 hold buffers
+035,2026-12-22,457121a,sign-off partial,,,,,,106121,15375.0,base: placement routing power size with --record; wire length 3.7% under run 034
+035,2026-12-22,457121a,sign-off partial,,,,,,105255,15203.6,narrow: placement routing power size with --record; 3159 hold buffers
+035,2026-12-22,457121a+work tree,sign-off,+37.7,0.0,9.4,,0,106121,15375.0,base: whole run with --release; FAIL on record alone (excepted endpoints 204 against 192); 29 passed; clock within 4.83 ps of 1.0
+035,2026-12-22,8f5a662,sign-off,+33.4,0.0,11.7,,0,105255,15203.6,narrow: whole run with --release; FAIL on record alone (excepted endpoints 204 against 192); 29 passed; clock within 2.73 ps of 1.0
