@@ -4,7 +4,7 @@ kloof_tl1-base,bench_hit_quads_per_kcycle,1000
 kloof_tl1-base,cell_area_um2,15375
 kloof_tl1-base,core_area_um2,69816
 kloof_tl1-base,die_area_um2,72260.8
-kloof_tl1-base,excepted_endpoints,192
+kloof_tl1-base,excepted_endpoints,204
 kloof_tl1-base,exceptions,14
 kloof_tl1-base,hold_slack_ns,0.011754
 kloof_tl1-base,max_delays_ns,0.943
@@ -12,14 +12,14 @@ kloof_tl1-base,period_ns,0.943
 kloof_tl1-base,power_mw,199.005
 kloof_tl1-base,setup_slack_ns,0.025188
 kloof_tl1-base,synth_cells,87793
-kloof_tl1-base,timed_endpoints,71958
+kloof_tl1-base,timed_endpoints,71970
 kloof_tl1-base,wire_length_um,1.22067e+06
 kloof_tl1-narrow,bench_hit_latency_cycles,13
 kloof_tl1-narrow,bench_hit_quads_per_kcycle,1000
 kloof_tl1-narrow,cell_area_um2,15203.6
 kloof_tl1-narrow,core_area_um2,64133.3
 kloof_tl1-narrow,die_area_um2,66512.8
-kloof_tl1-narrow,excepted_endpoints,192
+kloof_tl1-narrow,excepted_endpoints,204
 kloof_tl1-narrow,exceptions,14
 kloof_tl1-narrow,hold_slack_ns,0.011073
 kloof_tl1-narrow,max_delays_ns,0.943
@@ -27,7 +27,7 @@ kloof_tl1-narrow,period_ns,0.943
 kloof_tl1-narrow,power_mw,198.743
 kloof_tl1-narrow,setup_slack_ns,0.035681
 kloof_tl1-narrow,synth_cells,87793
-kloof_tl1-narrow,timed_endpoints,71958
+kloof_tl1-narrow,timed_endpoints,71970
 kloof_tl1-narrow,wire_length_um,1.23924e+06
 kloof_tl1_eco-base,bench_hit_latency_cycles,13
 kloof_tl1_eco-base,bench_hit_quads_per_kcycle,1000
