@@ -69,8 +69,8 @@ release 1.0 was built by run 029 (``runs/029-release-1.0.rst``).
 Views of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is not yet released by ``make signoff``. Both of its layouts
-have passed every check but ``record`` (``doc/release.rst``). ``make
+Release 1.2 is released by run 036 (``doc/release.rst``), whose ``make
+signoff`` built these views. ``make
 views`` writes the same nine views from each revision's 1.2 layout. The
 ports, pins, pin layers, pin order and outline are those of the 1.0 layout,
 so the abstract takes the 1.0 abstract's place and the floorplan of the top

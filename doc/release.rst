@@ -1,8 +1,8 @@
 Kloof-TL1 releases
 ==================
 
-Release 1.2, not yet released
------------------------------
+Release 1.2
+-----------
 
 Release 1.2 is a new layout of both revisions. Its RTL is that of release
 1.1, folded into ``rtl/`` and ``tb/``, with the register port mended
@@ -56,9 +56,9 @@ estimate, because the SRAM models are typical only):
      - Narrow 1.2
    * - sign-off
      - PASS (run 032)
-     - FAIL on ``record`` alone
+     - PASS (run 036)
      - PASS (run 032)
-     - FAIL on ``record`` alone
+     - PASS (run 036)
    * - typical power, mW
      - 199.96
      - 199.01
@@ -120,8 +120,10 @@ The power and area aims were sign-off goals in run 034. They are checked by
 that sign-off judges the requirements' limits and the 1.2 goals that are
 met, and the missed aims stay open where the project can see them.
 
-``make signoff``, which builds 1.2 from a clean clone and releases it, has
-not been run. Use release 1.1 until then.
+Release 1.2 is released from commit f5e9440 by run 036
+(``runs/036-release-1.2.rst``): one ``make signoff`` in a clean checkout
+ended ``SIGNOFF PASS`` on both revisions with the release bars, on the same
+final DEF files and figures as run 035.
 
 .. include:: spare_sites.rst
 

@@ -53,3 +53,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cells,are
 035,2026-12-22,457121a,sign-off partial,,,,,,105255,15203.6,narrow: placement routing power size with --record; 3159 hold buffers
 035,2026-12-22,457121a+work tree,sign-off,+37.7,0.0,9.4,,0,106121,15375.0,base: whole run with --release; FAIL on record alone (excepted endpoints 204 against 192); 29 passed; clock within 4.83 ps of 1.0
 035,2026-12-22,8f5a662,sign-off,+33.4,0.0,11.7,,0,105255,15203.6,narrow: whole run with --release; FAIL on record alone (excepted endpoints 204 against 192); 29 passed; clock within 2.73 ps of 1.0
+035,2026-12-22,986be9d,sign-off partial,,,,,,106121,15375.0,base: constrained and exceptions with --record; excepted endpoints 204 timed endpoints 71970
+035,2026-12-22,986be9d,sign-off partial,,,,,,105255,15203.6,narrow: constrained and exceptions with --record; excepted endpoints 204 timed endpoints 71970
+036,2026-12-22,f5e9440,sign-off,+37.7,0.0,9.4,,0,106121,15375.0,base: make signoff in a clean checkout; SIGNOFF PASS with the release bars; 30 passed
+036,2026-12-22,f5e9440,sign-off,+33.4,0.0,11.7,,0,105255,15203.6,narrow: make signoff in a clean checkout; SIGNOFF PASS with the release bars; 30 passed; 0 pins moved
