@@ -429,8 +429,8 @@ the counts for any sequence under that condition.
 
 ``STATUS.FILL_ERROR`` stays set until ``CLEAR_ERROR`` or a core reset.
 ``STATUS.BUSY`` is 1 from the acceptance of a quad until its response has
-transferred and its misses are complete, and while a fill beat passes
-through the block.
+transferred and its misses are complete, and from the arrival of a fill
+beat until its credit pulse.
 
 Invalidate
 ~~~~~~~~~~

@@ -518,7 +518,7 @@ The register port is four-phase: the requester raises ``reg_req`` with
      - ``STATUS``
      - read
      - 0x0
-     - 0 ``FILL_ERROR``, 1 ``BUSY`` (a quad or miss in flight)
+     - 0 ``FILL_ERROR``, 1 ``BUSY`` (a quad, miss or fill beat in the block)
    * - 0x0C
      - ``HIT_COUNT``
      - read
