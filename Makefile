@@ -181,6 +181,12 @@ project-checks:
 project-checks-faults:
 	@PNR_CMD='$(PNR_CMD)' SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v bash scripts/test_project_checks.sh $(BUILD) $(REV)
 
+# STATUS.BUSY and INVALIDATE with a response held at the east port: the port bench on the
+# RTL, where it must pass, and on each bad input from tests/cases/east_hold, where it must fail
+.PHONY: east-hold
+east-hold:
+	@bash scripts/test_east_hold.sh
+
 # Pins of the narrow revision against the base on the north, west and east edges
 .PHONY: compare-pins compare-pins-faults
 PINS_STAGE ?= final

@@ -55,6 +55,7 @@ background signoff-front signoff run signoff/kloof_tl1.toml -D rev=$rev \
   --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci
 step model-tests python3 -m pytest -q tests/test_model.py
 step tb-watch env BUILD=$PWD/build/tb-watch JOBS=4 bash tb/run.sh "+test=fifo_full" "+test=reg_reset"
+step east-hold bash scripts/test_east_hold.sh
 
 # The flow through placement
 step synth make synth REV=$rev
